@@ -43,19 +43,19 @@ Reset          Minimum length          What it clears
                                        AXI4-Lite channel state.
 =============  ======================  =====================================
 
-The core is in reset from the first ``clk`` edge that samples ``rst_n`` low
-until ``RST_RELEASE`` (8) ``clk`` edges after the first edge that samples it
-high again. In every cycle after the first low sample and until the core
-leaves reset:
+``rst_n`` passes two registers before it acts. Counting the first ``clk``
+edge that samples ``rst_n`` low as edge 0, the core is in reset from edge 2
+until ``RST_RELEASE`` (8) edges after the first edge that samples ``rst_n``
+high again. In every cycle that follows an edge of that span:
 
 - ``llr_ready``, ``desc_ready``, ``hld_ready``, ``hld_req_valid``,
   ``dec_valid`` and ``hwb_valid`` are low, so no transfer takes place;
 - ``dec_sync`` and ``hld_flush`` are high;
 - ``dec_credit_*`` and ``hld_flush_done`` are ignored.
 
-A transfer that completed at the edge that first samples ``rst_n`` low is
-discarded with everything else in flight. After the release, the block
-accepts a transfer in the first cycle in which it drives ``ready`` high.
+A transfer that completes at edges 0 to 2 is discarded with everything else
+in flight. After the release, the block accepts a transfer in the first cycle
+in which it drives ``ready`` high.
 
 The register domain is in reset from the first ``reg_clk`` edge that samples
 ``reg_rst_n`` low until 2 ``reg_clk`` edges after the first edge that samples
@@ -346,17 +346,19 @@ Beat b carries d(32 b) to d(32 b + 31). Lanes at or beyond Ncb in the last
 beat are ignored. Beats of different requests may interleave in any order.
 
 ``hld_ready`` is high whenever the core is out of reset. A beat is discarded
-and sets ``ERR.HLD`` when its tag has no outstanding request, when it comes
-while ``hld_flush`` is high, or when ``hld_last`` does not come exactly on
-the requested beat count. In the last case the beats already taken are kept
-and the request is closed.
+and sets ``ERR.HLD`` when its tag has no outstanding request or when it comes
+while ``hld_flush`` is high. A beat whose ``hld_last`` does not match the
+requested count (``hld_last`` too early, or the count reached without it) is
+kept as the last beat of its request, closes the request and sets
+``ERR.HLD``.
 
 After a core reset, ``hld_flush`` is high and the block makes no request. The
-store must drop every request that it received before, and then raise
-``hld_flush_done`` for at least one cycle. The block lowers ``hld_flush`` in
-the cycle after it samples ``hld_flush_done`` high outside reset, and only
-then makes requests. Every beat that arrives while ``hld_flush`` is high is
-accepted and discarded.
+store must drop every request that it received before, and then hold
+``hld_flush_done`` high until it sees ``hld_flush`` low. The block lowers
+``hld_flush`` in the cycle after the first cycle out of reset in which it
+samples ``hld_flush_done`` high, and only then makes requests. It ignores
+``hld_flush_done`` while ``hld_flush`` is low. Every beat that arrives while
+``hld_flush`` is high is accepted and discarded.
 
 Decoder stream
 --------------
@@ -391,11 +393,12 @@ at Zc 384 and Ncb 25,344.
 
 After a core reset the count is 0 and ``dec_sync`` is high. Credit returns
 are ignored while ``dec_sync`` is high. The decoder must stop returning credit
-for beats from before the reset and then present its whole free pool once,
-with ``dec_credit_valid`` and ``dec_credit_init`` both high. The block sets
-the count to ``dec_credit_count`` and lowers ``dec_sync`` in the next cycle.
-While ``dec_sync`` is low, ``dec_credit_init`` has no effect beyond that of
-``dec_credit_valid``.
+for beats from before the reset, and then present its whole free pool on
+``dec_credit_count`` with ``dec_credit_valid`` and ``dec_credit_init`` both
+high, holding them until it sees ``dec_sync`` low. The block sets the count to
+``dec_credit_count`` in the first cycle out of reset in which it samples the
+advertisement, and lowers ``dec_sync`` in the next cycle. While ``dec_sync`` is
+low, a cycle with ``dec_credit_init`` high is ignored.
 
 HARQ writeback
 --------------
@@ -471,7 +474,9 @@ Address   Name          Type  Reset        Fields
 ========  ============  ====  ===========  =====================================
 
 After a core reset ``STATUS`` reads 0x00000003 until the two handshakes
-complete. The counters are 32 bits and wrap. ``ERR``, ``STATUS``, the counters
+complete. The registers follow the events at the ports by up to 10 ``clk``
+cycles: a register read that follows an event by fewer cycles may return the
+value from before it. The counters are 32 bits and wrap. ``ERR``, ``STATUS``, the counters
 and ``CREDIT`` are kept on ``clk`` and cleared by ``rst_n``. ``CTRL`` is kept
 on ``reg_clk`` and reset by ``reg_rst_n``.
 

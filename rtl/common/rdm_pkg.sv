@@ -45,6 +45,7 @@ package rdm_pkg;
   // Reset lengths and release
   localparam int RST_MIN_CYCLES     = 8;
   localparam int REG_RST_MIN_CYCLES = 4;
+  localparam int RST_RELEASE        = 8;
 
   // Illegal descriptor causes
   typedef enum logic [3:0] {
