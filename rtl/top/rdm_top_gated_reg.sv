@@ -1,0 +1,26 @@
+// Clock-gated data register
+
+module rdm_top_gated_reg #(
+  parameter int WIDTH = 256
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             en,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gclk;
+
+  rdm_icg u_icg (
+    .clk     (clk),
+    .en      (en),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
+    q <= d;
+  end
+
+endmodule
