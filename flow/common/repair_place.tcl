@@ -1,0 +1,10 @@
+# Setup repair at placement
+
+# Repair setup on the placement estimate ahead of legalization
+#
+# The stock flow first repairs timing after the clock tree. Repairing here keeps
+# the placed design within the milestone target, and the tree stage repairs again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+report_wns
+report_tns

@@ -1,0 +1,40 @@
+# Partition abstract for one corner
+
+set platform /opt/orfs/flow/platforms/asap7
+set corner $::env(ABSTRACT_CORNER)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set design $::env(ABSTRACT_DESIGN)
+set out $::env(ABSTRACT_DIR)
+
+# Load only this corner's cells, so that every arc of the view comes from it
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_2*.lib*]] {
+  read_liberty $lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_db $::env(STAGE_ODB)
+
+# Read the flow's constraints without the port driver
+#
+# write_timing_model would count the driving cell into every input arc, so the
+# top would time the partition's inputs with that cell twice.
+set source [open $::env(STAGE_SDC)]
+set filtered [file join $out constraints_$corner.sdc]
+set sink [open $filtered w]
+foreach line [split [read $source] "\n"] {
+  if { ![string match "set_driving_cell*" [string trim $line]] } {
+    puts $sink $line
+  }
+}
+close $source
+close $sink
+read_sdc $filtered
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view, and the LEF once
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
+puts "Abstract of $design at $corner written to $out"

@@ -1,0 +1,4 @@
+# Slice clock tree setup
+
+source [file join [file dirname [info script]] .. common cts_setup.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
