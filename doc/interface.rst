@@ -335,7 +335,9 @@ HARQ load
 
 For a legal descriptor with ``desc_ndi`` low, the block makes one request on
 ``hld_req_*`` with the descriptor's soft buffer, ``hld_req_beats`` =
-``hld_beats`` and a tag. Requests are made in descriptor order. The tag is
+``hld_beats`` and a tag. Requests are made in descriptor order. A request waits until every earlier
+code block with the same soft buffer has sent its last writeback beat, so the
+store always holds the latest soft bits when it answers. The tag is
 the number (0 to 3) of the slice that will combine the code block, and no
 two requests with one tag are outstanding at once. A request is outstanding
 from its transfer until the beat with ``hld_last`` of that tag.
@@ -354,7 +356,10 @@ kept as the last beat of its request, closes the request and sets
 
 After a core reset, ``hld_flush`` is high and the block makes no request. The
 store must drop every request that it received before, and then hold
-``hld_flush_done`` high until it sees ``hld_flush`` low. The block lowers
+``hld_flush_done`` high until it sees ``hld_flush`` low, and lower it within 8
+``clk`` cycles of that. The bound keeps an old confirmation from answering
+the next reset, since the block leaves a reset at least 14 cycles after it
+lowers ``hld_flush``. The block lowers
 ``hld_flush`` in the cycle after the first cycle out of reset in which it
 samples ``hld_flush_done`` high, and only then makes requests. It ignores
 ``hld_flush_done`` while ``hld_flush`` is low. Every beat that arrives while
@@ -392,10 +397,12 @@ pool must then hold at least the largest ``dec_beats`` it will receive, 816
 at Zc 384 and Ncb 25,344.
 
 After a core reset the count is 0 and ``dec_sync`` is high. Credit returns
-are ignored while ``dec_sync`` is high. The decoder must stop returning credit
-for beats from before the reset, and then present its whole free pool on
+are ignored while ``dec_sync`` is high. The decoder must drop a code block that the reset cut
+before its ``dec_last``, stop returning credit for beats from before the
+reset, and, once it holds no such beat, present its whole free pool on
 ``dec_credit_count`` with ``dec_credit_valid`` and ``dec_credit_init`` both
-high, holding them until it sees ``dec_sync`` low. The block sets the count to
+high. It holds them until it sees ``dec_sync`` low and lowers them within 8
+``clk`` cycles of that. The block sets the count to
 ``dec_credit_count`` in the first cycle out of reset in which it samples the
 advertisement, and lowers ``dec_sync`` in the next cycle. While ``dec_sync`` is
 low, a cycle with ``dec_credit_init`` high is ignored.
