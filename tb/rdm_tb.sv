@@ -461,6 +461,8 @@ module rdm_tb;
   task automatic drop_stimulus();
     llr_tx.delete();
     desc_tx.delete();
+    llr_offered  = 0;
+    desc_offered = 0;
   endtask
 
   task automatic wait_handshakes();

@@ -35,6 +35,7 @@ module rdm_tb_decoder
   int       in_block;
   int       returnable;
   int       return_driven;
+  int       linger;
   bit       active;
 
   initial begin
@@ -49,6 +50,7 @@ module rdm_tb_decoder
     in_block         = 0;
     returnable       = 0;
     return_driven    = 0;
+    linger           = 0;
     releases.delete();
   end
 
@@ -155,9 +157,7 @@ module rdm_tb_decoder
         if (dec_sync !== 1'b0)
           fail("dec_sync not low in the cycle after the pool advertisement was sampled");
         dec_credit_given = dec_pool_synced;
-        dec_credit_valid <= 0;
-        dec_credit_init  <= 0;
-        dec_credit_count <= 0;
+        linger     = pick(0, 7);
         init_state = 3;
         dec_synced = 1;
       end else if (init_state == 3 && active && dec_sync !== 1'b0) begin
@@ -171,7 +171,10 @@ module rdm_tb_decoder
         fail("dec_valid unknown");
       dec_credit_given += return_driven;
       return_driven = 0;
-      if (init_state == 3) begin
+      // Keep the advertisement a few cycles longer, which the block must ignore
+      if (init_state == 3 && linger > 0) begin
+        linger--;
+      end else if (init_state == 3) begin
         dec_credit_valid <= 0;
         dec_credit_init  <= 0;
         dec_credit_count <= 0;
@@ -201,7 +204,7 @@ module rdm_tb_decoder
       end
 
       // Return credit for beats that the decoder has finished
-      if (init_state == 3 && cycle > init_edge + 1) begin
+      if (init_state == 3 && linger == 0 && !dec_credit_init) begin
         while (releases.size() > 0 && releases[0].free_cycle <= cycle) begin
           returnable += releases[0].count;
           void'(releases.pop_front());

@@ -30,6 +30,7 @@ module rdm_tb_demapper
 
       // Drop the beat on offer, since the new stream starts after the reset
       llr_valid <= 0;
+      llr_offered = 0;
     end else begin
 
       // Hand the accepted beat to the cutter
@@ -38,6 +39,7 @@ module rdm_tb_demapper
         llr_accept_cycle.push_back(cycle);
         last_progress_cycle = cycle;
         llr_valid <= 0;
+        llr_offered = 0;
       end
 
       // Offer the next beat and hold it until it is taken
@@ -45,6 +47,7 @@ module rdm_tb_demapper
         if (llr_tx.size() > 0 && chance(llr_valid_pct)) begin
           llr_valid <= 1;
           llr_data  <= llr_tx.pop_front();
+          llr_offered = 1;
         end
       end
     end

@@ -47,6 +47,7 @@ module rdm_tb_descriptors
   always @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 0;
+      desc_offered = 0;
     end else begin
 
       // Register the accepted descriptor with the scoreboard
@@ -58,12 +59,14 @@ module rdm_tb_descriptors
                                   int'(desc_tb_last)), cycle);
         last_progress_cycle = cycle;
         desc_valid <= 0;
+        desc_offered = 0;
       end
 
       // Offer the next descriptor and hold it until it is taken
       if (!(desc_valid && !(active && desc_ready === 1'b1))) begin
         if (desc_tx.size() > 0 && chance(desc_valid_pct)) begin
           offered = desc_tx.pop_front();
+          desc_offered = 1;
           desc_valid   <= 1;
           desc_e       <= 15'(offered.e);
           desc_qm      <= 4'(offered.qm);

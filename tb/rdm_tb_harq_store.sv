@@ -52,6 +52,7 @@ module rdm_tb_harq_store
   int       holding_request;
   int       flush_state;
   int       flush_wait;
+  int       flush_linger;
   longint   flush_edge;
   int       stale_left;
   int       stall_left;
@@ -73,6 +74,7 @@ module rdm_tb_harq_store
     holding_request = 0;
     flush_state    = 0;
     flush_wait     = 0;
+    flush_linger   = 0;
     flush_edge     = 0;
     stale_left     = 0;
     stall_left     = 0;
@@ -89,7 +91,7 @@ module rdm_tb_harq_store
     end
   endfunction
 
-  // A load may start only after every earlier writeback of its buffer
+  // An earlier code block of the same buffer has not finished its writeback
   function automatic bit writeback_pending(rdm_cb cb);
     foreach (hwb_expect[i]) begin
       if (hwb_expect[i] == cb)
@@ -133,6 +135,8 @@ module rdm_tb_harq_store
       fail($sformatf("load request tag %0d, expected slice %0d for %s", tag, cb.slice, cb.describe()));
     if (outstanding[tag] != 0)
       fail($sformatf("second outstanding load request with tag %0d", tag));
+    if (writeback_pending(cb))
+      fail($sformatf("load request for %s before the writeback of its soft buffer ended", cb.describe()));
     outstanding[tag] = 1;
     request.cb          = cb;
     request.tag         = tag;
@@ -149,7 +153,7 @@ module rdm_tb_harq_store
   function automatic int choose_request();
     int candidates[$];
     foreach (requests[i]) begin
-      if (requests[i].start_cycle <= cycle && (requests[i].started || !writeback_pending(requests[i].cb))) begin
+      if (requests[i].start_cycle <= cycle) begin
         candidates.push_back(i);
         if (hld_interleave == 0)
           break;
@@ -354,7 +358,7 @@ module rdm_tb_harq_store
             if (cycle == flush_edge + 1) begin
               if (hld_flush !== 1'b0)
                 fail("hld_flush not low in the cycle after hld_flush_done");
-              hld_flush_done <= 0;
+              flush_linger    = pick(0, 7);
               flush_state     = 3;
               flush_done_seen = 1;
             end
@@ -363,6 +367,12 @@ module rdm_tb_harq_store
         default: begin
           if (active && hld_flush !== 1'b0)
             fail("hld_flush high outside reset after the flush handshake");
+
+          // Keep the confirmation a few cycles longer, which the block must ignore
+          if (flush_linger > 0)
+            flush_linger--;
+          else
+            hld_flush_done <= 0;
         end
       endcase
       if (active && flush_state < 2 && hld_flush !== 1'b1)

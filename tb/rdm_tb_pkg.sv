@@ -60,6 +60,8 @@ package rdm_tb_pkg;
   // Stimulus waiting for the drivers
   logic [127:0] llr_tx[$];
   rdm_desc_t    desc_tx[$];
+  bit           llr_offered;
+  bit           desc_offered;
 
   // Expected traffic since the last core reset
   rdm_cutter cutter;
@@ -186,13 +188,14 @@ package rdm_tb_pkg;
 
   function automatic bit outputs_idle();
     return dec_expect.size() == 0 && hwb_expect.size() == 0 && load_expect.size() == 0
-           && llr_tx.size() == 0 && desc_tx.size() == 0 && cutter.waiting.size() == 0;
+           && llr_tx.size() == 0 && desc_tx.size() == 0 && cutter.waiting.size() == 0
+           && !llr_offered && !desc_offered;
   endfunction
 
   function automatic string pending_summary();
     return $sformatf("%0d decoder and %0d writeback code blocks, %0d loads, %0d beats and %0d descriptors unsent, %0d descriptors waiting for LLRs",
-                     dec_expect.size(), hwb_expect.size(), load_expect.size(), llr_tx.size(), desc_tx.size(),
-                     cutter.waiting.size());
+                     dec_expect.size(), hwb_expect.size(), load_expect.size(), llr_tx.size() + llr_offered,
+                     desc_tx.size() + desc_offered, cutter.waiting.size());
   endfunction
 
   // Stimulus built for one segment of a run

@@ -95,10 +95,12 @@ module rdm_slice_align
   end
 
   always_comb begin
-    for (int j = 0; j < QUAD_LLRS; j++) begin
-      logic [4:0] source;
-      source = 5'(j) + {rotate_q[4:3], 3'b000};
-      coarse_d[j*LLR_W +: LLR_W] = merged[{source, 3'b000} +: LLR_W];
+    coarse_d = '0;
+    for (int step = 0; step < 4; step++) begin
+      if (rotate_q[4:3] == 2'(step)) begin
+        for (int j = 0; j < QUAD_LLRS; j++)
+          coarse_d[j*LLR_W +: LLR_W] = merged[((j + 8 * step) % QUAD_LLRS)*LLR_W +: LLR_W];
+      end
     end
   end
 
@@ -120,10 +122,12 @@ module rdm_slice_align
   logic [UNIT_BITS-1:0]  fine_d;
 
   always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      logic [4:0] source;
-      source = 5'(j) + 5'(fine_q);
-      fine_d[j*LLR_W +: LLR_W] = coarse_q[{source, 3'b000} +: LLR_W];
+    fine_d = '0;
+    for (int step = 0; step < 8; step++) begin
+      if (fine_q == 3'(step)) begin
+        for (int j = 0; j < LANES; j++)
+          fine_d[j*LLR_W +: LLR_W] = coarse_q[((j + step) % QUAD_LLRS)*LLR_W +: LLR_W];
+      end
     end
   end
 

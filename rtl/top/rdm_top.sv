@@ -132,8 +132,6 @@ module rdm_top
   logic                  front_hdr_valid;
   logic [HDR_BUS_W-1:0]  front_hdr;
   logic                  front_hdr_credit;
-  logic                  front_desc_err;
-  logic [3:0]            front_desc_cause;
   logic                  front_cmb_rdy;
   logic                  front_cmb_grant;
   logic                  front_cmb_valid;
@@ -266,8 +264,8 @@ module rdm_top
     .desc_cb_valid  (front_hdr_valid),
     .desc_cb_hdr    (front_hdr),
     .desc_cb_credit (front_hdr_credit),
-    .sts_desc_err   (front_desc_err),
-    .sts_desc_cause (front_desc_cause),
+    .sts_desc_err   (),
+    .sts_desc_cause (),
     .cmb_rdy        (front_cmb_rdy),
     .cmb_grant      (front_cmb_grant),
     .cmb_valid      (front_cmb_valid),
@@ -302,6 +300,20 @@ module rdm_top
     );
   end
 
+  // Writeback ends, west to the dispatcher
+  logic hwb_written;
+  logic dispatch_written;
+
+  rdm_top_pipe #(
+    .WIDTH  (1),
+    .STAGES (4)
+  ) u_written_pipe (
+    .clk  (clk),
+    .hold (hold[U_DISPATCH]),
+    .d    (hwb_written),
+    .q    (dispatch_written)
+  );
+
   // Dispatcher and combine stream
   logic [NUM_SLICES-1:0] merge_valid;
   logic                  merge_head;
@@ -334,6 +346,7 @@ module rdm_top
     .front_cmb_data   (front_cmb_data),
     .slice_done       (dispatch_done),
     .slice_cmb_credit (dispatch_cmb_credit),
+    .written          (dispatch_written),
     .merge_valid      (merge_valid),
     .merge_head       (merge_head),
     .merge_data       (merge_data),
@@ -521,6 +534,7 @@ module rdm_top
     .reserve_valid   (reserve_valid),
     .reserve_sbuf    (reserve_sbuf),
     .slot_free       (slot_free),
+    .written         (hwb_written),
     .hwb_valid       (hwb_valid),
     .hwb_ready       (hwb_ready),
     .hwb_data        (hwb_data),
@@ -646,14 +660,31 @@ module rdm_top
   logic [NUM_SLICES-1:0] status_slice_busy;
   logic [CREDIT_W-1:0]   status_credit;
 
+  // Check each accepted descriptor at the port, so that CB_IN, ERR_COUNT and
+  // ERR.DESC follow the desc_ handshake rather than the front's queue
+  rdm_top_desc_check u_desc_check (
+    .clk         (clk),
+    .hold        (hold[U_STATUS]),
+    .desc_valid  (front_desc_valid),
+    .desc_e      (front_desc_e),
+    .desc_qm     (front_desc_qm),
+    .desc_bg     (front_desc_bg),
+    .desc_zc     (front_desc_zc),
+    .desc_ncb    (front_desc_ncb),
+    .desc_filler (front_desc_filler),
+    .legal       (status_block_in),
+    .illegal     (status_desc_error),
+    .cause       (status_desc_cause)
+  );
+
   rdm_top_pipe #(
-    .WIDTH  (7),
+    .WIDTH  (1),
     .STAGES (2)
   ) u_front_status (
     .clk  (clk),
     .hold (hold[U_STATUS]),
-    .d    ({front_hdr_valid, front_desc_err, front_desc_cause, front_busy}),
-    .q    ({status_block_in, status_desc_error, status_desc_cause, status_front_busy})
+    .d    (front_busy),
+    .q    (status_front_busy)
   );
 
   rdm_top_pipe #(

@@ -21,6 +21,9 @@ module rdm_top_dispatch
   input  logic [NUM_SLICES-1:0] slice_done,
   input  logic [NUM_SLICES-1:0] slice_cmb_credit,
 
+  // Pulse for each code block whose last writeback beat has left the port
+  input  logic                  written,
+
   // Merged combine stream, start of the chain
   output logic [NUM_SLICES-1:0] merge_valid,
   output logic                  merge_head,
@@ -50,6 +53,8 @@ module rdm_top_dispatch
   localparam int BQ_PTR_W    = $clog2(BQ_DEPTH);
   localparam int CREDIT_CW   = $clog2(CMB_FIFO_DEPTH + 1);
   localparam int SLOT_STAGES = FRONT_CMB_LATENCY + 1;
+  localparam int WB_DEPTH    = 8;
+  localparam int WB_PTR_W    = $clog2(WB_DEPTH);
 
   // Header queue, written straight from the front's pins
   logic [HDR_W-1:0]    hdr_entry [HDR_QUEUE_DEPTH];
@@ -137,7 +142,7 @@ module rdm_top_dispatch
 
   // Register the dispatch decision; a dispatch every few cycles is plenty
   assign dispatch_ready = (hdr_count != '0) && !hdr_busy && !dispatch && slice_free[next_slice] &&
-                          (head.ndi || (!request_busy && !flush));
+                          !unwritten_full && (head.ndi || !request_busy);
 
   always_ff @(posedge clk) begin
     if (hold)
@@ -185,22 +190,88 @@ module rdm_top_dispatch
 
   assign slice_busy = ~slice_free;
 
+  // Code blocks dispatched whose writeback has not ended, in dispatch order
+  logic [SBUF_W-1:0]   unwritten_sbuf [WB_DEPTH];
+  logic [WB_PTR_W-1:0] unwritten_wptr;
+  logic [WB_PTR_W-1:0] unwritten_rptr;
+  logic [WB_PTR_W:0]   unwritten_count;
+  logic                unwritten_full;
+  logic [WB_DEPTH-1:0] unwritten_valid;
+
+  assign unwritten_full = unwritten_count == (WB_PTR_W+1)'(WB_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      unwritten_wptr  <= '0;
+      unwritten_rptr  <= '0;
+      unwritten_count <= '0;
+      unwritten_valid <= '0;
+    end else begin
+      if (dispatch)
+        unwritten_wptr <= unwritten_wptr + 1'b1;
+      if (written)
+        unwritten_rptr <= unwritten_rptr + 1'b1;
+      unwritten_count <= unwritten_count + (WB_PTR_W+1)'(dispatch) - (WB_PTR_W+1)'(written);
+      for (int i = 0; i < WB_DEPTH; i++) begin
+        if (dispatch && (unwritten_wptr == WB_PTR_W'(i)))
+          unwritten_valid[i] <= 1'b1;
+        else if (written && (unwritten_rptr == WB_PTR_W'(i)))
+          unwritten_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WB_DEPTH; i++) begin
+      if (dispatch && (unwritten_wptr == WB_PTR_W'(i)))
+        unwritten_sbuf[i] <= head.sbuf;
+    end
+  end
+
+  // A retransmission's load request waits for every earlier code block of its
+  // soft buffer to end its writeback, so that the store answers with its
+  // latest soft bits. The entries to wait for are marked at dispatch and
+  // cleared as they leave the list.
+  logic                request_wait;
+  logic [WB_DEPTH-1:0] request_behind;
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      request_wait   <= 1'b0;
+      request_behind <= '0;
+    end else if (dispatch && !head.ndi) begin
+      request_wait <= 1'b1;
+      for (int i = 0; i < WB_DEPTH; i++)
+        request_behind[i] <= unwritten_valid[i] && (unwritten_sbuf[i] == head.sbuf) &&
+                             !(written && (unwritten_rptr == WB_PTR_W'(i)));
+    end else begin
+      if (request_wait && (request_behind == '0) && !flush)
+        request_wait <= 1'b0;
+      for (int i = 0; i < WB_DEPTH; i++) begin
+        if (written && (unwritten_rptr == WB_PTR_W'(i)))
+          request_behind[i] <= 1'b0;
+      end
+    end
+  end
+
   // Load request and drain queue entry of a dispatched code block
   always_ff @(posedge clk) begin
     if (hold) begin
       request_valid <= 1'b0;
       drain_push    <= 1'b0;
     end else begin
-      request_valid <= dispatch && !head.ndi;
+      request_valid <= request_wait && (request_behind == '0) && !flush;
       drain_push    <= dispatch;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (dispatch && !head.ndi) begin
+      request_sbuf  <= head.sbuf;
+      request_beats <= head.hld_beats;
+      request_tag   <= next_slice;
+    end
     if (dispatch) begin
-      request_sbuf     <= head.sbuf;
-      request_beats    <= head.hld_beats;
-      request_tag      <= next_slice;
       drain_slice      <= next_slice;
       drain_dec_beats  <= head.dec_beats;
       drain_hld_beats  <= head.hld_beats;

@@ -21,6 +21,7 @@ module rdm_top_hwb_port
   input  logic                  reserve_valid,
   input  logic [SBUF_W-1:0]     reserve_sbuf,
   output logic                  slot_free,
+  output logic                  written,
 
   // HARQ writeback port
   output logic                  hwb_valid,
@@ -166,6 +167,14 @@ module rdm_top_hwb_port
       hwb_valid <= 1'b0;
     else
       hwb_valid <= load || (hwb_valid && !hwb_ready);
+  end
+
+  // Report each code block whose last writeback beat has been taken
+  always_ff @(posedge clk) begin
+    if (hold)
+      written <= 1'b0;
+    else
+      written <= hwb_valid && hwb_ready && hwb_last;
   end
 
   rdm_top_gated_reg #(
