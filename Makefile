@@ -1,0 +1,34 @@
+# Juazeiro-RDM build
+
+LEVELS := rdm_slice rdm_front rdm_top
+BUILD  := build
+
+.PHONY: all synth place early lock ci clean
+
+all: place
+
+include $(wildcard tools/*.mk)
+include $(wildcard models/model.mk)
+
+synth: $(addprefix synth-,$(LEVELS))
+
+place: $(addprefix place-,$(LEVELS))
+
+# Sign-off command, quick groups
+lock:
+	signoff lock
+
+signoff-design-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+
+signoff-early-%:
+	signoff run signoff/$*.toml --early $(BUILD)/$*/pnr/placed.def --out $(BUILD)/signoff/$*.early
+
+early: $(addprefix signoff-early-,$(LEVELS))
+
+# Checks of every landing
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*
