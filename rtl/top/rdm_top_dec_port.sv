@@ -69,8 +69,8 @@ module rdm_top_dec_port
   ) u_port (
     .clk     (clk),
     .scan_en (scan_en),
-    .en      (chain_valid[0] || dec_valid || hold),
-    .d       (chain_data[0]),
+    .en      (chain_valid[0] || dec_valid || hold || !port_rst_n),
+    .d       ((hold || !port_rst_n) ? '0 : chain_data[0]),
     .q       ({dec_first, dec_last, dec_data})
   );
 
