@@ -1,0 +1,52 @@
+# Slice flow settings, pin layer above the partition range
+
+LEVEL_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = rdm_slice
+export DESIGN_NICKNAME = rdm_slice
+
+# Libraries and corners
+export ASAP7_USE_VT    = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION   = 56
+export PRE_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO   = 1 1
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export PDN_TCL            = $(COMMON_DIR)/pdn_partition.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M8
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_chains.tcl
+export PRE_IO_PLACEMENT_TCL = $(COMMON_DIR)/pins_south.tcl
+export PLACE_DENSITY        = 0.64
+export TNS_END_PERCENT      = 100
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/eco_room.tcl
+export POST_RESIZE_TCL      = $(COMMON_DIR)/repair_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/eco_room.tcl
+
+# Clock tree and repair
+export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/repair_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
