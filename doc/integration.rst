@@ -125,8 +125,8 @@ Its decoder must therefore have a pool of at least the largest
 With a smaller pool the first code block that needs more never drains.
 
 A beat reaches ``dec_`` 14 cycles after the block grants it, and a credit
-returned at ``dec_credit_*`` can be spent 5 cycles later. To receive one
-beat in every cycle, the decoder's pool must therefore exceed 19 beats plus
+returned at ``dec_credit_*`` can be spent 4 cycles later. To receive one
+beat in every cycle, the decoder's pool must therefore exceed 18 beats plus
 its own time from taking a beat to returning its credit. A smaller pool
 works, at a lower rate.
 

@@ -906,8 +906,8 @@ Writeback FIFO          18     A slot is held 17 cycles, from the  Full rate
 ======================  =====  ==================================  ===================
 
 The decoder's credit has a loop of its own. A grant reaches ``dec_`` 14
-cycles later, and a credit returned at the port reaches the scheduler 5
-cycles later, so the decoder's pool must exceed 19 beats plus its own time
+cycles later, and a credit returned at the port reaches the scheduler 4
+cycles later, so the decoder's pool must exceed 18 beats plus its own time
 from taking a beat to returning its credit, or the decoder stream pauses.
 
 Workload

@@ -65,7 +65,12 @@ step bench_front signoff_quick rdm_front lock,design,bench,mutants
 step bench_slice signoff_quick rdm_slice lock,design,bench,mutants
 step flow_rdm_top flow_top
 step floorplan_bad make check-floorplan-bad
-finish bench_front bench_slice flow_rdm_top floorplan_bad
+step xprop make xprop xprop-bad
+finish bench_front bench_slice flow_rdm_top floorplan_bad xprop
+
+step scan_sim make scan-sim scan-sim-bad
+step targets make targets targets-bad
+finish scan_sim targets
 
 passed=$(grep -lx 0 "$LOGS"/*.status | wc -l)
 total=$(ls "$LOGS"/*.status | wc -l)

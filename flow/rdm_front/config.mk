@@ -42,8 +42,8 @@ export POST_RESIZE_TCL      = $(COMMON_DIR)/repair_place.tcl
 # Clock tree and repair
 export PRE_CTS_TCL            = $(COMMON_DIR)/cts_setup.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SIZE       = 20
-export CTS_CLUSTER_DIAMETER   = 40
+export CTS_CLUSTER_SIZE       = 40
+export CTS_CLUSTER_DIAMETER   = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/repair_cts.tcl
 export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is the slow corner (SS,
+0.63 V, 100 C) at 740.7 ps with 22 ps of setup uncertainty and 5% derates.
+At placement the clocks are ideal and the wires estimated, and paths through
+the SRAM rest on its typical-only view, so those slacks are estimates. Hold,
+global-route overflow and router DRC are not judged before routing, which
+the column marks as "not run". Area is the placed design area with the
+SRAMs, and at the top with the partitions.
+
+==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
+Run                             Level        Stage      WNS (ps)   TNS (ps)  Hold      Overfl.  DRC         Area (um2), record
+==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
+First synthesis                 every level  synthesis  see rec.   -         not run   not run  not run     synth-trial.rst
+First placement                 rdm_slice    placement  -70.6      -160,984  not run   not run  not run     placement-first.rst
+First placement                 rdm_front    placement  -68.9      -114,066  not run   not run  not run     placement-first.rst
+First placement                 rdm_top      placement  -170.0     -726,530  not run   not run  not run     placement-first.rst
+scan_en budget fixed            rdm_slice    placement  +40.8      0         not run   not run  not run     17,836; placement-first.rst
+scan_en budget fixed            rdm_front    placement  +39.6      0         not run   not run  not run     17,986; placement-first.rst
+scan_en budget fixed            rdm_top      placement  -2.2       -2.2      not run   not run  not run     placement-first.rst
+Top chain ends at west edge     rdm_top      placement  +5.2       0         not run   not run  not run     121,781; placement-top-scan-chain.rst
+==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
+
+The placement runs were made on commit 11f383d's RTL and scripts, before the
+later RTL fixes of commit a6b319e. The flow has been taken through clock
+tree and routing at every level for trial only; those runs are not recorded
+here, since no sign-off timing was run on them.
