@@ -253,17 +253,17 @@ The block derives the following values from the fields. Zc, Ncb and F are
 the values of the descriptor, and ``a / b`` is an integer division that
 rounds down.
 
-==================  ============================  ===========================
-Value               Base graph 1                  Base graph 2
-==================  ============================  ===========================
-N                   66 Zc                         50 Zc
-K                   22 Zc                         10 Zc
-Filler range end    ``fill_end`` = 20 Zc          ``fill_end`` = 8 Zc
-Filler range start  ``fill_start`` = fill_end - F  fill_end - F
-k0 for rv 0, 1,     0, (17 Ncb / (66 Zc)) Zc,     0, (13 Ncb / (50 Zc)) Zc,
-2, 3                (33 Ncb / (66 Zc)) Zc,        (25 Ncb / (50 Zc)) Zc,
-                    (56 Ncb / (66 Zc)) Zc         (43 Ncb / (50 Zc)) Zc
-==================  ============================  ===========================
+==================  ================================  ===========================
+Value               Base graph 1                      Base graph 2
+==================  ================================  ===========================
+N                   66 Zc                             50 Zc
+K                   22 Zc                             10 Zc
+Filler range end    ``fill_end`` = 20 Zc              ``fill_end`` = 8 Zc
+Filler range start  ``fill_start`` = fill_end - F     fill_end - F
+k0 for rv 0, 1,     0, (17 Ncb / (66 Zc)) Zc,         0, (13 Ncb / (50 Zc)) Zc,
+2, 3                (33 Ncb / (66 Zc)) Zc,            (25 Ncb / (50 Zc)) Zc,
+                    (56 Ncb / (66 Zc)) Zc             (43 Ncb / (50 Zc)) Zc
+==================  ================================  ===========================
 
 The filler positions of the circular buffer are ``fill_start`` to
 ``fill_end - 1``. The beat counts of a code block are
@@ -275,18 +275,18 @@ The filler positions of the circular buffer are ``fill_start`` to
 A descriptor is legal when all of the following hold. The first rule that
 fails gives the cause code.
 
-====  ============  ===========================================================
-Code  Name          Rule
-====  ============  ===========================================================
-1     ``ERR_E``     1 <= E <= 16,384
-2     ``ERR_QM``    Qm is 2, 4, 6 or 8
-3     ``ERR_E_QM``  E is a multiple of Qm
-4     ``ERR_ZC``    Zc is a lifting size of TS 38.212 Table 5.3.2-1, that is
-                    a times 2^j for a in {2, 3, 5, 7, 9, 11, 13, 15}, at most
-                    384 (51 values)
-5     ``ERR_NCB``   fill_end <= Ncb <= N
+====  ==============  ===========================================================
+Code  Name            Rule
+====  ==============  ===========================================================
+1     ``ERR_E``       1 <= E <= 16,384
+2     ``ERR_QM``      Qm is 2, 4, 6 or 8
+3     ``ERR_E_QM``    E is a multiple of Qm
+4     ``ERR_ZC``      Zc is a lifting size of TS 38.212 Table 5.3.2-1, that is
+                      a times 2^j for a in {2, 3, 5, 7, 9, 11, 13, 15}, at most
+                      384 (51 values)
+5     ``ERR_NCB``     fill_end <= Ncb <= N
 6     ``ERR_FILLER``  F <= fill_end
-====  ============  ===========================================================
+====  ==============  ===========================================================
 
 An illegal descriptor is consumed. It sets ``ERR.DESC``, records its cause in
 ``ERR.CAUSE`` if ``ERR.DESC`` was clear, and adds one to ``ERR_COUNT``. If E
@@ -434,15 +434,17 @@ credit and ``hwb_ready`` never limiting, the drain of one code block follows
 the previous one with no idle cycle.
 
 The block keeps pace with a demapper that delivers 16 LLRs in every cycle
-when, for every code block,
+when every code block is at least the smallest code block that the
+specification gives for the bound (about E = 1,050) and meets
 
     E >= 16 ceil((2 Zc + Ncb) / 32),
 
 the exact form of "E at least half of Ncb": the decoder port carries
 ``dec_beats`` beats per code block, one per cycle, while the demapper takes
 E / 16 cycles to deliver it. At Zc 384 and Ncb 25,344 the bound is
-E >= 13,056. The specification gives the per-code-block overhead and the
-smallest code block for which the bound holds.
+E >= 13,056. The specification gives the per-code-block overhead. Smaller
+code blocks, and circular buffers with fewer than 32 non-filler positions
+that E visits many times, are accepted at a lower rate.
 
 Registers
 ---------
@@ -452,33 +454,33 @@ multiples of 4. ``wstrb`` is ignored: every write writes the whole register.
 An access to an address that is not listed returns ``SLVERR`` (2), with read
 data 0, and changes nothing. Every other access returns ``OKAY`` (0).
 
-========  ============  ====  ===========  =====================================
-Address   Name          Type  Reset        Fields
-========  ============  ====  ===========  =====================================
-0x00      ``ID``        RO    0x52444D01   Block identifier and version 1.
-0x04      ``CTRL``      RW    0x00000001   Bit 0 ``ENABLE``: accept descriptors.
-                                           Bit 1 ``CLR_COUNTS``: writing 1
-                                           clears ``CB_IN``, ``CB_OUT`` and
-                                           ``ERR_COUNT``; it reads as 0.
-0x08      ``STATUS``    RO    see below    Bit 0 ``DEC_SYNC`` and bit 1
-                                           ``HLD_FLUSH``, as on the ports.
-                                           Bits 7:4 ``SLICE_BUSY``, one per
-                                           slice holding a code block. Bit 8
-                                           ``FRONT_BUSY``: the front holds
-                                           a descriptor or LLRs.
-0x0C      ``ERR``       W1C   0            Bit 0 ``DESC``: an illegal
-                                           descriptor was seen. Bit 1 ``HLD``:
-                                           a load beat was discarded as an
-                                           error. Bits 11:8 ``CAUSE`` (RO):
-                                           cause code of the first illegal
-                                           descriptor since ``DESC`` was
-                                           cleared.
-0x10      ``CB_IN``     RO    0            Legal descriptors accepted.
-0x14      ``CB_OUT``    RO    0            Code blocks fully sent to the
-                                           decoder.
-0x18      ``ERR_COUNT`` RO    0            Illegal descriptors.
-0x1C      ``CREDIT``    RO    0            Bits 11:0: the decoder credit count.
-========  ============  ====  ===========  =====================================
+========  ==============  ====  ===========  =====================================
+Address   Name            Type  Reset        Fields
+========  ==============  ====  ===========  =====================================
+0x00      ``ID``          RO    0x52444D01   Block identifier and version 1.
+0x04      ``CTRL``        RW    0x00000001   Bit 0 ``ENABLE``: accept descriptors.
+                                             Bit 1 ``CLR_COUNTS``: writing 1
+                                             clears ``CB_IN``, ``CB_OUT`` and
+                                             ``ERR_COUNT``; it reads as 0.
+0x08      ``STATUS``      RO    see below    Bit 0 ``DEC_SYNC`` and bit 1
+                                             ``HLD_FLUSH``, as on the ports.
+                                             Bits 7:4 ``SLICE_BUSY``, one per
+                                             slice holding a code block. Bit 8
+                                             ``FRONT_BUSY``: the front holds
+                                             a descriptor or LLRs.
+0x0C      ``ERR``         W1C   0            Bit 0 ``DESC``: an illegal
+                                             descriptor was seen. Bit 1 ``HLD``:
+                                             a load beat was discarded as an
+                                             error. Bits 11:8 ``CAUSE`` (RO):
+                                             cause code of the first illegal
+                                             descriptor since ``DESC`` was
+                                             cleared.
+0x10      ``CB_IN``       RO    0            Legal descriptors accepted.
+0x14      ``CB_OUT``      RO    0            Code blocks fully sent to the
+                                             decoder.
+0x18      ``ERR_COUNT``   RO    0            Illegal descriptors.
+0x1C      ``CREDIT``      RO    0            Bits 11:0: the decoder credit count.
+========  ==============  ====  ===========  =====================================
 
 After a core reset ``STATUS`` reads 0x00000003 until the two handshakes
 complete. The registers follow the events at the ports by up to 10 ``clk``

@@ -131,7 +131,8 @@ Combining slice
      - HARQ load beats for this slice, in beat order: beat i holds quad i.
        There is no flow control, and the slice takes one beat in any cycle
        while it is idle or loading. Beats can arrive before the header that
-       they belong to. ``hld_last`` ends the load.
+       they belong to. ``hld_last`` ends the load, with or without ``hld_valid``:
+       the top raises it alone when it closes a load off its count.
    * - ``dec_grant``
      - in
      - 1
