@@ -25,7 +25,7 @@ a figure that rests on the SRAM's typical-only timing view.
 | Register clock 675 MHz, scan shift 200 MHz | met | not measured yet | pending |
 | Throughput, workload llr_in_per_cycle | >= 15.84 | 15.984 | sign-off bench check, 2254247 |
 | Bench runs | all pass | 12 of 12 pass | sign-off bench check, 2254247 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | front and slice pass; top open (its baseline fails in the mutant check's reading of the RTL, see signoff/pending) | sign-off mutants check, a6b319e |
+| Mutants caught | 26 of 30, and 14 of 20 in control | front and slice pass; top open (its baseline fails in the mutant check's reading of the RTL, see signoff/pending) | sign-off mutants check in CI, 909af18 |
 | Scan chains, shift at 5 ns | every chain shifts | slice 6,179 and 6,180, front 6,141 and 6,141, top 12,764 and 60 flops, all pass | runs/checks.rst, 4b23ec1 |
 | No control output unknown after reset | none | none in the RTL; the synthesized netlists show hwb_first and hwb_last unknown for 4 cycles (open) | runs/checks.rst, 2254247 |
 | Cells per level (synthesis) | slice about 65,000, front 37,000, top 25,000 own | 29,124, 29,467, 25,731 | runs/synth-trial.rst, 11f383d |
