@@ -7,6 +7,18 @@ BUILD  := build
 
 all: place
 
+# Content stamp of a list of files: rewritten only when a file's content changes,
+# so that a stage reruns on new content and never on a newer date alone
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) >$$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
 include $(wildcard tools/*.mk)
 include $(wildcard models/model.mk)
 
