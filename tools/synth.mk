@@ -11,7 +11,9 @@ define synth_rules
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 # Build in a fresh folder and move it into place only when synthesis ends well
-$(BUILD)/$(1)/synth/$(1).v: designs/$(1).json constraints/$(1).func.sdc tools/synth.tcl $(call synth_sources,$(1))
+$(eval $(call content_stamp,$(BUILD)/stamps/synth-$(1).sha,designs/$(1).json constraints/$(1).func.sdc tools/synth.tcl $(call synth_sources,$(1))))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/stamps/synth-$(1).sha
 	@echo "synth-$(1): gatesyn on $(words $(call synth_sources,$(1))) sources, log in $$(@D)/synth.log"
 	@rm -rf $$(@D).new && mkdir -p $$(@D).new
 	@cp constraints/$(1).func.sdc $$(@D).new/$(1).sdc
