@@ -20,6 +20,7 @@ scan_en budget fixed            rdm_slice    placement  +40.8      0         not
 scan_en budget fixed            rdm_front    placement  +39.6      0         not run   not run  not run     17,986; placement-first.rst
 scan_en budget fixed            rdm_top      placement  -2.2       -2.2      not run   not run  not run     placement-first.rst
 Top chain ends at west edge     rdm_top      placement  +5.2       0         not run   not run  not run     121,781; placement-top-scan-chain.rst
+First whole sign-off            rdm_slice    final      +19.2      0         +3.9 FF   see rec. 0           22,867; signoff-rdm_slice-first.rst
 ==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the

@@ -47,3 +47,11 @@ the command draws them. Two mutants of the 30 survived (a bank-enable bit
 in ``u_banks`` and a filler-start bit in ``u_drain``) within the bar. The
 hold margin of 3.9 ps at FF is less than the 4 to 6 ps that a block can
 lose in flat timing at the top.
+
+Global-route overflow was not read for this run, and its log was
+overwritten by a later run of the slice flow. That later run (15:56, with
+smaller clock-tree clusters) ended global routing with an overflow of
+1,824 tracks on 1,757 edges (56% of the resources used), which the
+detailed router then cleared with no violation left. The flow therefore
+starts detailed routing with overflow, against the team's rule, and the
+cause is open.
