@@ -70,9 +70,18 @@ set_output_delay {*}$core -min 0 $core_scan_out
 if {![info exists ::env(SIGNOFF_MODE)]} {
   # Give the scan_en tree four core cycles in the flow. scan_en changes only under the 5000 ps scan clock,
   # where it has 3478 ps, and sign-off holds it constant in both modes.
+  # The hold cycles count in the capture clock, as the setup cycles do, so that the reg_clk flops keep their
+  # hold edge at the launch edge.
   set_multicycle_path -setup 4 -from [get_ports scan_en]
-  set_multicycle_path -hold 3 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 3 -from [get_ports scan_en]
 }
+
+# Scan data in functional mode
+# scan_in reaches only SI pins, which scan_en = 0 deselects: the equivalence proofs of every level with scan_en held at 0 find
+# no register that depends on it. scan_out carries chain data only in shift, where the shift constraints time
+# both. The partitions' timing views keep their SI arcs whatever scan_en is, so the exception is needed here.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # AXI4-Lite
 set_input_delay {*}$register -max 660 [get_ports -filter "direction == input" s_axil_*]
