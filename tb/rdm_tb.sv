@@ -114,6 +114,11 @@ module rdm_tb;
   localparam logic [1:0] OKAY           = 2'd0;
   localparam logic [1:0] SLVERR         = 2'd2;
 
+  // The resets change a little after the edge that the run waited for, as the
+  // AXI4-Lite driver's signals do. A change at the edge itself is seen at that
+  // edge by some simulators and at the next one by others.
+  localparam real DRIVE_DELAY_NS = 0.05;
+
   real    half_period_ns;
   string  test_name;
   int     enable_expected;
@@ -438,23 +443,23 @@ module rdm_tb;
   // Hold rst_n low for the given number of clk samples
   task automatic core_reset(int cycles);
     $display("rdm_tb: core reset for %0d cycles at cycle %0d", cycles, cycle);
-    rst_n <= 0;
+    rst_n <= #(DRIVE_DELAY_NS) 1'b0;
     repeat (cycles) @(posedge clk);
-    rst_n <= 1;
+    rst_n <= #(DRIVE_DELAY_NS) 1'b1;
   endtask
 
   // Hold reg_rst_n low for the given number of reg_clk samples
   task automatic reg_reset(int cycles);
     int low_samples;
     $display("rdm_tb: register reset for %0d reg_clk cycles at cycle %0d (reg_clk %b)", cycles, cycle, reg_clk);
-    reg_rst_n <= 0;
+    reg_rst_n <= #(DRIVE_DELAY_NS) 1'b0;
     low_samples = 0;
     while (low_samples < cycles) begin
       @(posedge clk);
       if (reg_clk)
         low_samples++;
     end
-    reg_rst_n <= 1;
+    reg_rst_n <= #(DRIVE_DELAY_NS) 1'b1;
   endtask
 
   // Drop the stimulus that the drivers have not sent
@@ -740,7 +745,7 @@ module rdm_tb;
     init_in_reset   = 1;
     flush_in_reset  = 1;
     $display("rdm_tb: reset in mid-drain, beat %0d of %s", dec_expect[0].dec_sent, dec_expect[0].describe());
-    rst_n <= 0;
+    rst_n <= #(DRIVE_DELAY_NS) 1'b0;
     @(posedge clk);
     drop_stimulus();
     stimulus = new();
@@ -749,7 +754,7 @@ module rdm_tb;
     stimulus.close();
     start_stimulus(stimulus);
     repeat (RST_CYCLES - 1) @(posedge clk);
-    rst_n <= 1;
+    rst_n <= #(DRIVE_DELAY_NS) 1'b1;
 
     // The first accesses after the release
     while (!core_active)
@@ -794,11 +799,11 @@ module rdm_tb;
     flush_delay_min = 60;
     flush_delay_max = 60;
     $display("rdm_tb: reset in mid-load");
-    rst_n <= 0;
+    rst_n <= #(DRIVE_DELAY_NS) 1'b0;
     @(posedge clk);
     drop_stimulus();
     repeat (RST_CYCLES - 1) @(posedge clk);
-    rst_n <= 1;
+    rst_n <= #(DRIVE_DELAY_NS) 1'b1;
     while (!core_active)
       @(posedge clk);
 
@@ -885,14 +890,14 @@ module rdm_tb;
     wait_cycles(20);
     begin
       resets_before = reg_resets;
-      reg_rst_n <= 0;
+      reg_rst_n <= #(DRIVE_DELAY_NS) 1'b0;
       while (reg_resets == resets_before)
         @(posedge clk);
       fork
         u_axil.access(0, 1, 0, 0, 0, ADDR_ID, 0, 0, 0, 0, response, data, read_response, completed);
         begin
           repeat (REG_RST_CYCLES - 1) @(posedge reg_clk);
-          reg_rst_n <= 1;
+          reg_rst_n <= #(DRIVE_DELAY_NS) 1'b1;
         end
       join
     end
@@ -936,8 +941,8 @@ module rdm_tb;
         @(posedge clk);
       $display("rdm_tb: both resets, started with reg_clk %b", reg_clk);
       resets_before = reg_resets;
-      rst_n     <= 0;
-      reg_rst_n <= 0;
+      rst_n     <= #(DRIVE_DELAY_NS) 1'b0;
+      reg_rst_n <= #(DRIVE_DELAY_NS) 1'b0;
       fork
         begin
           @(posedge clk);
@@ -948,7 +953,7 @@ module rdm_tb;
           stimulus.close();
           start_stimulus(stimulus);
           repeat (RST_CYCLES - 1) @(posedge clk);
-          rst_n <= 1;
+          rst_n <= #(DRIVE_DELAY_NS) 1'b1;
         end
         begin
           int low_samples;
@@ -958,7 +963,7 @@ module rdm_tb;
             if (reg_clk)
               low_samples++;
           end
-          reg_rst_n <= 1;
+          reg_rst_n <= #(DRIVE_DELAY_NS) 1'b1;
         end
         begin
           while (reg_resets == resets_before)
@@ -1320,11 +1325,11 @@ module rdm_tb;
       if (segment < resets) begin
         wait_cycles(pick(100, 3000));
         $display("rdm_tb: random core reset with %s", pending_summary());
-        rst_n <= 0;
+        rst_n <= #(DRIVE_DELAY_NS) 1'b0;
         @(posedge clk);
         drop_stimulus();
         repeat (RST_CYCLES - 1 + pick(0, 4)) @(posedge clk);
-        rst_n <= 1;
+        rst_n <= #(DRIVE_DELAY_NS) 1'b1;
         wait_handshakes();
       end
     end
@@ -1374,8 +1379,8 @@ module rdm_tb;
 
     // Both resets from power-up, then the two handshakes
     repeat (RST_CYCLES + 2) @(posedge clk);
-    rst_n     <= 1;
-    reg_rst_n <= 1;
+    rst_n     <= #(DRIVE_DELAY_NS) 1'b1;
+    reg_rst_n <= #(DRIVE_DELAY_NS) 1'b1;
     wait_handshakes();
     $display("rdm_tb: out of reset at cycle %0d", cycle);
 
