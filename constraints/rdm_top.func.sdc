@@ -77,11 +77,15 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Scan data in functional mode
-# scan_in reaches only SI pins, which scan_en = 0 deselects: the equivalence proofs of every level with scan_en held at 0 find
-# no register that depends on it. scan_out carries chain data only in shift, where the shift constraints time
-# both. The partitions' timing views keep their SI arcs whatever scan_en is, so the exception is needed here.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# scan_in reaches only SI pins, which scan_en = 0 deselects: the equivalence proofs of every level with scan_en
+# held at 0 find no register that depends on it. scan_out carries chain data only in shift, where the shift
+# constraints time both. The partitions' timing views keep their SI arcs whatever scan_en is, and the wire to
+# u_slice3 alone takes most of a cycle, so these paths get two cycles in func. A false path would leave the
+# first flop of each chain with no timed path.
+set_multicycle_path -setup 2 -from [get_ports scan_in*]
+set_multicycle_path -hold 1 -from [get_ports scan_in*]
+set_multicycle_path -setup 2 -to [get_ports scan_out*]
+set_multicycle_path -hold 1 -to [get_ports scan_out*]
 
 # AXI4-Lite
 set_input_delay {*}$register -max 660 [get_ports -filter "direction == input" s_axil_*]
