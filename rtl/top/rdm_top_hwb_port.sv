@@ -182,8 +182,8 @@ module rdm_top_hwb_port
   ) u_port (
     .clk     (clk),
     .scan_en (scan_en),
-    .en      (load || hold),
-    .d       (hold ? '0 : read_data),
+    .en      (load || hold || !port_rst_n),
+    .d       ((hold || !port_rst_n) ? '0 : read_data),
     .q       ({hwb_sbuf, hwb_first, hwb_last, hwb_data})
   );
 
