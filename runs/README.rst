@@ -20,6 +20,10 @@ scan_en budget fixed            rdm_slice    placement  +40.8      0         not
 scan_en budget fixed            rdm_front    placement  +39.6      0         not run   not run  not run     17,986; placement-first.rst
 scan_en budget fixed            rdm_top      placement  -2.2       -2.2      not run   not run  not run     placement-first.rst
 Top chain ends at west edge     rdm_top      placement  +5.2       0         not run   not run  not run     121,781; placement-top-scan-chain.rst
+Leaf clusters 30 um, hold       rdm_front    final      +25.6      0         +8.0      1,978    0           19,011; partitions-clock-tree-hold.rst
+Leaf clusters 30 um, hold       rdm_slice    final      +21.5      0         +8.7      1,824    0           18,530; partitions-clock-tree-hold.rst
+M3/M6 adjustment (trial)        rdm_front    route      +17.5      0         +10.1     42       0           partitions-route-overflow.rst
+M3/M6 adjustment (trial)        rdm_slice    route      +3.0       0         +10.2     14       0           partitions-route-overflow.rst
 First whole sign-off            rdm_slice    final      +19.2      0         +3.9 FF   see rec. 0           22,867; signoff-rdm_slice-first.rst
 ==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
 

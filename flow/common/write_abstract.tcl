@@ -7,13 +7,19 @@ set design $::env(ABSTRACT_DESIGN)
 set out $::env(ABSTRACT_DIR)
 
 # Load only this corner's cells, so that every arc of the view comes from it
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_2*.lib*]] {
+#
+# The kit's later release of the fast SIMPLE cells (2025) is left out, as the
+# flow and sign-off time with the 2021 and 2022 releases alone.
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_2\[12\]*.lib*]] {
   read_liberty $lib
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_db $::env(STAGE_ODB)
 
-# Read the flow's constraints without the port driver
+# Read the routed database with its extracted parasitics
+read_db $::env(STAGE_ODB)
+read_spef $::env(STAGE_SPEF)
+
+# Copy the functional constraints without the port drivers
 #
 # write_timing_model would count the driving cell into every input arc, so the
 # top would time the partition's inputs with that cell twice.
@@ -27,11 +33,15 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $sink
-read_sdc $filtered
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
-# Write the timing view, and the LEF once
+# Read them behind the built tree, so that port budgets count from the mean
+# clock arrival, then read the parasitics again for the loads that they set
+set ::clock_tree_built 1
+read_sdc $filtered
+set_propagated_clock [all_clocks]
+read_spef $::env(STAGE_SPEF)
+
+# Write the timing view without source latency, and the LEF once
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 if { $corner eq "slow" } {

@@ -43,7 +43,9 @@ export POST_RESIZE_TCL      = $(COMMON_DIR)/repair_place.tcl
 export PRE_CTS_TCL            = $(COMMON_DIR)/cts_setup.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 40
-export CTS_CLUSTER_DIAMETER   = 60
+# Keep each leaf cluster narrower than the two middle SRAM columns (34 um), so
+# that no leaf buffer drives registers on both sides of them
+export CTS_CLUSTER_DIAMETER   = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/repair_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
