@@ -16,12 +16,24 @@ pnr_sdc     = $(or $(PNR_SDC_$(1)),$(abspath $(BUILD))/$(1)/synth/$(1).sdc)
 # The top starts again whenever a partition's views are newer than its netlist database
 PNR_BLOCKS_rdm_top = $(foreach b,rdm_front rdm_slice,$(foreach v,.lef _slow.lib _typical.lib _fast.lib,$(call pnr_dir,$(b))/views/$(b)$(v)))
 
+# Top only: repair settings kept in the database from global placement on (a
+# hook, since laypnr does not read PNR_AIM_PARTS in the flow), and the tree
+# builder's skew bound, which the port registers' 30 ps window needs
+PNR_FLOW_VARS_rdm_top := PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/pnr_top_repair.tcl \
+	CTS_ARGS='-sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 25 \
+	-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}'
+
+# Partitions: repair again on the routed, extracted wires with laypnr's own
+# command, as a hook after detailed routing
+PNR_FLOW_VARS_rdm_slice := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl
+PNR_FLOW_VARS_rdm_front := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl
+
 pnr_make = $(MAKE) --no-print-directory -f $(PNR_FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(call pnr_dir,$(1)) FLOW_VARIANT=base \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(call pnr_netlist,$(1)) SDC_FILE=$(call pnr_sdc,$(1)) \
-	DONT_USE_CELLS='$(PNR_DONT_USE)' \
+	DONT_USE_CELLS='$(PNR_DONT_USE)' $(PNR_FLOW_VARS_$(1)) \
 	-o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
 pnr_def = STAGE_ODB=$(call pnr_results,$(1))/$(2).odb STAGE_DEF=$(call pnr_dir,$(1))/$(3).def \
@@ -74,12 +86,14 @@ final-$(1): route-$(1)
 	$(call pnr_make,$(1)) finish
 	$(call pnr_def,$(1),6_final,final)
 	cp $(call pnr_results,$(1))/6_final.gds $(call pnr_dir,$(1))/final.gds
+	cp $(call pnr_results,$(1))/6_final.v $(call pnr_dir,$(1))/final.v
 
-abstract-$(1): place-$(1)
+abstract-$(1): final-$(1)
 	@mkdir -p $(call pnr_dir,$(1))/views
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$$$corner ABSTRACT_DESIGN=$(1) ABSTRACT_DIR=$(call pnr_dir,$(1))/views \
-	  STAGE_ODB=$(call pnr_dir,$(1))/placed.odb STAGE_SDC=$(call pnr_results,$(1))/3_place.sdc \
+	  STAGE_ODB=$(call pnr_dir,$(1))/final.odb STAGE_SPEF=$(call pnr_results,$(1))/6_final.spef \
+	  STAGE_SDC=$(CURDIR)/constraints/$(1).func.sdc \
 	    $(PNR_EXE) -exit flow/common/write_abstract.tcl > $(call pnr_dir,$(1))/views/$$$$corner.log 2>&1 || exit 1; \
 	done
 
