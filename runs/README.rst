@@ -25,6 +25,7 @@ Leaf clusters 30 um, hold       rdm_slice    final      +21.5      0         +8.
 M3/M6 adjustment (trial)        rdm_front    route      +17.5      0         +10.1     42       0           partitions-route-overflow.rst
 M3/M6 adjustment (trial)        rdm_slice    route      +3.0       0         +10.2     14       0           partitions-route-overflow.rst
 First whole sign-off            rdm_slice    final      +19.2      0         +3.9 FF   see rec. 0           22,867; signoff-rdm_slice-first.rst
+First whole sign-off            rdm_front    final      +25.6      0         +8.0 FF   1,978    0           23,643; signoff-rdm_front-first.rst
 ==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
