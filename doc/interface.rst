@@ -504,9 +504,10 @@ Meeting                                Outcome
 Write and read of one register in one  The read returns the value from before
 ``reg_clk`` cycle                      the write.
 ``CLR_COUNTS`` and a counted event in  The clear wins, and the event is not
-the same ``clk`` cycle                 counted. The clear is applied in the
-                                       two ``clk`` cycles of its ``reg_clk``
-                                       cycle.
+the same ``clk`` cycle                 counted. The clear is applied in two
+                                       ``clk`` cycles: the second of the
+                                       ``reg_clk`` cycle that writes it and
+                                       the first of the next.
 W1C of ``ERR.DESC`` or ``ERR.HLD``     The new error wins, and the bit stays
 and a new error of that kind           set. ``CAUSE`` keeps the old value if
                                        ``DESC`` stays set.

@@ -62,24 +62,39 @@ module rdm_top_status
     end
   end
 
-  // Counters; a clear is applied in both clk cycles of its reg_clk cycle
+  // Register the clear on clk beside the counters
+  //
+  // The path from the register file across the die to the 96 counter flops
+  // did not fit in one clk cycle, so the clear takes effect one clk cycle
+  // later: in the second clk cycle of its reg_clk cycle and the first of the
+  // next.
+  logic clear_counts_q;
+
+  always_ff @(posedge clk) begin
+    if (hold)
+      clear_counts_q <= 1'b0;
+    else
+      clear_counts_q <= clear_counts;
+  end
+
+  // Counters; a clear is applied in two clk cycles
   rdm_top_counter u_blocks_in (
     .clk   (clk),
-    .clear (hold || clear_counts),
+    .clear (hold || clear_counts_q),
     .count (block_in),
     .value (blocks_in)
   );
 
   rdm_top_counter u_blocks_out (
     .clk   (clk),
-    .clear (hold || clear_counts),
+    .clear (hold || clear_counts_q),
     .count (block_out),
     .value (blocks_out)
   );
 
   rdm_top_counter u_error_count (
     .clk   (clk),
-    .clear (hold || clear_counts),
+    .clear (hold || clear_counts_q),
     .count (desc_error),
     .value (error_count)
   );
