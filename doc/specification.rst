@@ -381,22 +381,46 @@ partitions stand in one row above the spine strip, west to east
 pins. The top's own logic takes a 50 um column at the west edge and the
 65 um strip along the south edge.
 
-The width is the west column, the partition row and 10 um of room at the
-east edge. The height is the strip, the partition row and 9 um at the
-north edge. The floorplan script computes both from the partitions'
-abstracts and places the partitions by query, so the outline follows the
-partitions until it is fixed at RTL freeze.
+The height is the spine strip, the partition row and 9 um at the north
+edge, rounded up to whole rows, plus a margin of 1.08 um on each side. The
+width is 2.5 times the height. The partition row, with the west column and
+10 um at the east edge, needs less than that, so the rest of the width is
+left at the east edge as room for the top's own logic. The floorplan
+script computes both from the partitions' abstracts and places the
+partitions by query.
 
-=======================  ===================  ==========================
-Figure                   Plan estimate        First placement
-=======================  ===================  ==========================
-Partition (w x h)        142 x 242 um slice,  113.1 x 202.2 um slice,
-                         122 x 242 um front   116.9 x 202.2 um front
-Partition row            730 um               609.3 um
-Die (w x h)              790 x 316 um         671.6 x 278.6 um
-Aspect ratio             2.5                  2.4
-Partition pitch          152 um               123 um
-=======================  ===================  ==========================
+The outline was fixed at RTL freeze from the measured partition areas. Each
+partition core holds its cells at the starting utilization (cell area with
+every flop counted as its scan twin) and its 16 SRAMs, at the least height
+of the SRAM stack and its port band (200.07 um of core, 202.23 um with the
+margins):
+
+=============================  ======================  ======================
+Step                           rdm_slice               rdm_front
+=============================  ======================  ======================
+Cell area with scan twins      6,133.5 um2             6,329.9 um2
+Starting utilization           56%                     54%
+Cells at that utilization      10,952.7 um2            11,722.0 um2
+SRAMs                          11,235.8 um2            11,235.8 um2
+Core width at 200.07 um        110.9 um                114.8 um
+Partition (w x h)              113.08 x 202.23 um      116.91 x 202.23 um
+=============================  ======================  ======================
+
+=============================  ==============================================
+Figure                         Value
+=============================  ==============================================
+Partition row                  116.91 + 4 x 113.08 + 4 x 10 = 609.2 um
+Width the row needs            50 + 609.2 + 10 = 669.2 um of core
+Core height                    65 + 202.23 + 9 = 276.23, 276.48 um in rows
+Die height                     276.48 + 2 x 1.08 = 278.64 um
+Die width at 2.5:1             2.5 x 278.64 = 696.6, 696.654 um on the grid
+Die                            696.654 x 278.64 um (194,116 um2)
+Room at the east edge          35.3 um
+=============================  ==============================================
+
+The plan estimated 790 x 316 um. The slices came to 45% of their estimated
+cells, so the partitions are narrower and the die is smaller. The figures
+come from the floorplans of the RTL at freeze.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
@@ -944,6 +968,32 @@ trial synthesis gave 29,124 cells at 32 lanes and about 26,000 at 16, both
 far below the planned 65,000, so LANES stays at 32, the value nearest the
 plan. The slice condition above shows that 16 lanes would also keep pace
 at full size.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 4cbb252. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the change and its
+reason are recorded in ``runs/``. The last changes before the freeze came
+from the first full pass through layout and sign-off:
+
+* The writeback port register is cleared by the port reset as well as by
+  the unit hold, so ``hwb_first`` and ``hwb_last`` are known from the second
+  edge after the reset in the netlists' four-state run.
+* ``CLR_COUNTS`` is registered on ``clk`` beside the counters, because the
+  path from the register file missed setup by 46.7 ps at SS in flat timing.
+  The interface document states the clear's cycles.
+
+=========  ==================  ====================
+Level      Synthesized cells   Core (w x h)
+=========  ==================  ====================
+rdm_slice  29,150              110.92 x 200.07 um
+rdm_front  30,870              114.75 x 200.07 um
+rdm_top    26,854 of its own   694.49 x 276.48 um
+=========  ==================  ====================
+
+The die outline that these sizes give, 696.654 x 278.64 um at 2.5:1, is
+derived under Floorplan.
 
 Late changes
 ------------

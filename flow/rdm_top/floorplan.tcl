@@ -32,8 +32,15 @@ foreach inst $partitions {
   set row_width [expr { $row_width + [$master getWidth] / double($micron) }]
   set row_height [expr { max($row_height, [$master getHeight] / double($micron)) }]
 }
-set core_width [expr { ceil(($west_column + $row_width + $east_room) / 0.054) * 0.054 }]
 set core_height [expr { ceil(($spine + $row_height + $north_room) / 0.27) * 0.27 }]
+
+# Widen the die to the outline's aspect ratio, fixed at RTL freeze
+#
+# The row needs less than 2.5 times the height, so the rest goes to the east edge.
+set aspect 2.5
+set row_core_width [expr { $west_column + $row_width + $east_room }]
+set aspect_core_width [expr { $aspect * ($core_height + 2 * $margin) - 2 * $margin }]
+set core_width [expr { ceil(max($row_core_width, $aspect_core_width) / 0.054) * 0.054 }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
                         [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
