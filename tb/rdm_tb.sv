@@ -1029,6 +1029,17 @@ module rdm_tb;
     wait_idle(20000);
     check_registers("after a second illegal descriptor");
 
+    // Empty descriptor with tb_last waiting behind a code block that starts mid-beat
+    stimulus = new();
+    stimulus.add(make_desc(264, 2, 0, 1, 16, 800, 0, 1, 95, 0));
+    stimulus.add(make_desc(1000, 8, 0, 1, 16, 800, 0, 1, 96, 0));
+    stimulus.add(make_desc(0, 2, 0, 1, 16, 800, 0, 1, 97, 1));
+    stimulus.add(make_desc(264, 2, 0, 1, 16, 800, 0, 1, 98, 0));
+    stimulus.close();
+    start_stimulus(stimulus);
+    wait_idle(20000);
+    check_registers("after an empty descriptor behind a code block that starts mid-beat");
+
     // A load beat with no request sets ERR.HLD
     hld_bad_tag = 1;
     while (hld_bad_tag != 0 || exp_err_hld == 0)
