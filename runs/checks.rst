@@ -2,7 +2,8 @@ Project checks
 ==============
 
 These checks cover what the sign-off command does not measure: scan shift through every chain, a
-four-state reset run, and the targets that neither the sign-off command nor the floorplan check reads.
+four-state reset run, the flow's stop conditions on each level's final database, flat timing across the
+hierarchy, and the targets that neither the sign-off command nor the floorplan check reads.
 Each check also has a bad input in ``tests/cases/`` and a make target that must refuse it. You run them
 all with ``make -k checks`` (``-k`` keeps going past a failing check), or one at a time with the targets
 in the table below. Outputs go to ``build/checks/``.
@@ -15,7 +16,12 @@ Target                        What it does                                      
 ``xprop``                     Four-state run of the RTL from an all-X start                pass
 ``xprop-netlist``             Same, on the synthesized netlists of all three levels        fail
 ``xprop-bad``                 Same as ``xprop``, with the reset of ``dec_sync`` removed    refused
-``targets``                   Layer settings, SLVT after placement, read-modify-write      pass
+``flow-gate-LEVEL``           Stop conditions on the level's final database                pass
+``flow-gate-bad``             Same, on a broken slice database and faulty constraints      refused
+``flat-timing``               Top and partitions timed flat, both modes, both corners      fail
+``flat-timing-bad``           Same, with one slice pin left open in the top's netlist      refused
+``targets``                   Layers, SLVT, utilization, channels, clock across levels,    fail
+                              read-modify-write
 ``targets-bad``               Same, with a slice pin layer on M8                           refused
 ============================  ===========================================================  ============
 
@@ -100,34 +106,234 @@ The bad input is ``tests/cases/xprop_no_reset/dec_sync.patch``, which removes ``
 the ``dec_sync`` register. ``scripts/xprop.sh`` applies it to a copy of ``rtl/`` under the build
 folder. The check must then report ``dec_sync`` as unknown, which it does in edges 2 to 5.
 
+Flow stop conditions
+--------------------
+
+``make flow-gate-LEVEL`` judges a level once the flow has written ``build/LEVEL/pnr/final.odb``. It
+copies the database and runs ``scripts/flow_gate.tcl`` in two laypnr sessions, one for each mode, with
+the slow and the fast corner loaded side by side. The func session extracts the routed wires with the
+platform's rules and keeps the netlist (``netlist.v``, without taps and fill) and the parasitics
+(``parasitics.spef``) in ``build/checks/gate/LEVEL/``, and the shift session reads the same file.
+Constraints are read as the sign-off command reads them, with ``SIGNOFF_MODE`` set, so ``scan_en`` is
+held by case analysis and the flow's multicycle on ``scan_en`` is left out. The top also reads the
+partitions' Liberty views. ``scripts/flow_gate.py`` then gives the verdict and names each condition
+that fails:
+
+==============================  ===================================================================
+Condition                       Fails on
+==============================  ===================================================================
+``unconstrained``               any endpoint, register clock pin, input or output that
+                                ``check_setup`` lists as untimed, in either mode
+``constraint_matches_nothing``  a warning while the constraints are read that an object was not
+                                found or that a command does nothing
+``illegal_macro``               a macro or partition that is not fixed, is turned by 90 degrees, lies
+                                outside the die, is off the manufacturing grid or overlaps another,
+                                and any fault of ``check_placement``
+``unconnected_supply``          a supply pin of any instance that is not on a supply net, or a supply
+                                net without wires
+``unrouted_net``                a signal net with two or more pins and no wire
+``router_drc``                  a violation in the router's own report (``5_route_drc.rpt``, copied
+                                with the database), or in the router's check of the final database
+                                (``drt::check_drc``)
+``slack``                       negative setup or hold slack at either corner in either mode, unless
+                                ``signoff/pending`` has a row ``LEVEL:slack`` or
+                                ``LEVEL:slack:CHECK/MODE/CORNER`` (``*`` allowed) for it
+``extraction``                  an extraction that stops on faults of the layout; slack is then
+                                taken from placement estimates and judged as failed
+==============================  ===================================================================
+
+The library warnings of the kit's fast RVT cells (``STA-1122`` on the XOR and XNOR cells) come out
+while the constraints are read, because that is when the timing graph is first built. They are not
+counted as constraint faults.
+
+The gate was run on the partitions' final databases of 15:58 (slice) and 15:59 (front) and on the top's
+of 16:37, which was built on the partitions' routed views:
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Level      Setup SS    Hold SS     Setup FF    Hold FF     Hold SS     Hold FF
+           func        func        func        func        shift       shift
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+rdm_slice  +17.4 ps    +21.0 ps    +122.8 ps   +10.1 ps    +21.0 ps    +10.1 ps
+rdm_front  +12.9 ps    +18.2 ps    +104.9 ps   +10.0 ps    +18.2 ps    +10.0 ps
+rdm_top    -46.7 ps    -2.1 ps     +141.9 ps   +2.4 ps     -2.2 ps     -22.3 ps
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The router's check of each final database finds no violation, and the partitions pass every condition.
+The first run on this top (at 16:47) failed on ``unconstrained``::
+
+    FAIL unconstrained: func: 12 unconstrained_endpoints (first u_axil.aw_addr[7]$_DFFE_PP_/SI)
+
+The twelve endpoints were the first flop of each scan chain: the SI pins of ``u_axil.aw_addr[7]`` and
+``u_ingress.u_llr_data.q[21]`` and the ten ``scan_in`` pins of the partitions. Their only data comes
+from a ``scan_in`` port, and the top's func constraints then declared ``set_false_path -from [get_ports
+scan_in*]``, which left them with no timed path. The constraints now give the scan data ports two-cycle
+paths in func instead, and the run at 17:31 on the same database finds no unconstrained endpoint. Before
+that change the worst setup paths of the top were those scan ports (-220.9 ps at the slow corner on the
+top of 16:20, ``scan_in[10]`` to the SI pin of ``u_slice3/cmb_data_q[14]``).
+
+The top passes the gate at 17:31 only because ``signoff/pending`` still holds the row ``rdm_top:slack``
+from before the top was routed. That row must carry the figures above, or the gate fails the top.
+
+``make flow-gate-bad`` runs two bad cases from ``tests/cases/flow_gate_bad/``. The first breaks a copy
+of the slice's final database with ``break.tcl`` (one SRAM turned to R90, the wires of ``dec_grant``
+removed, the VDD pin of one scan flop cut off) and gives the router report ``5_route_drc.rpt``, which
+holds one short in the router's format. The turned SRAM also gives 785 violations in the gate's own
+check of the wires. The gate refuses it on each of those conditions::
+
+    FAIL extraction: extraction_fault extract_parasitics stopped with RCX-0577
+    FAIL illegal_macro: 16 macros, 4 faults, first: macro_fault u_banks.g_bank\[0\].u_sram.u_mem has orientation R90
+    FAIL unconnected_supply: 1 supply pins off a supply net, first: supply_fault cmb_credit$_DFF_P_/VDD is not on a supply net
+    FAIL unrouted_net: 1 signal nets without wires, first: unrouted_net dec_grant
+    FAIL router_drc: 1 violations in tests/cases/flow_gate_bad/5_route_drc.rpt
+    FAIL router_drc: 785 violations in build/checks/gate/bad_layout/drc.rpt
+
+The second keeps the database and edits the slice's constraints with ``constraints.sed``: the period
+is halved and ``dec_grant`` is misspelled. The gate refuses the constraints and the slack, and then
+passes the same setup slack once ``tests/cases/flow_gate_bad/pending`` lists it::
+
+    FAIL unconstrained: func: 1 no_input_delay (first dec_grant)
+    FAIL constraint_matches_nothing: func: 2 warnings, first: [WARNING STA-0366] port 'dec_grnt' not found. Near it: dec_grant.
+    FAIL slack: setup/func/slow -352.9 ps (TNS -1102119.0), not listed in signoff/pending
+    PASS slack: setup/func/slow -352.9 ps (TNS -1102119.0), listed in tests/cases/flow_gate_bad/pending
+
+Flat timing
+-----------
+
+``make flat-timing`` times the top with its five partitions as one design. It uses the netlists and
+parasitics that the gate writes, so it first runs the gate's sessions on all three levels.
+``scripts/flat_timing.tcl`` reads the corner's cells and the SRAM's view, links the top's netlist
+with the front's and the slice's (``link_design -hier``), reads the top's parasitics and then the
+slice's once for each of ``u_slice0`` to ``u_slice3`` and the front's for ``u_front`` with
+``read_spef -path``. It reads the top's constraints of the mode as sign-off does and derates the SRAMs
+by 10%, as the partitions' own constraints do. Four laypnr sessions run side by side, one for each mode
+and corner, with one thread each. A session takes about 30 seconds.
+
+Each session fails on negative setup or hold slack, on an unconstrained endpoint, on a partition pin
+that the top leaves open or undriven, and on a driver whose net has parasitics in part only (a boundary
+net whose two levels' parasitics do not join). It writes ``build/checks/flat/levels/`` with the worst
+paths, the worst path between registers into and out of each partition at setup and hold
+(``crossings_MODE_CORNER.txt``), and the mean clock arrival at each level's registers
+(``clock_MODE_CORNER.txt``). The table of the run stands in ``build/checks/flat/table.txt``.
+
+The parasitics of two levels meet at each partition pin, where the top's file and the partition's name
+the same node. In the run at 17:31 no driver is partly without parasitics, and the 83 drivers without
+any are unloaded outputs of adder cells (CON, SN) and tie cells. A boundary net then holds the wire of
+both levels: on the top of 15:28, ``net9808``, which drives ``u_slice3/dec_grant``, carried 10.63 fF of
+wire in the flat run, which is the top's 8.65 fF and the slice's 1.97 fF. When the top's
+netlist was read without its own parasitics (the synthesized top, while the script was written), laypnr
+warned that the loads inside the partitions were not joined by resistors to the top's driver
+(``STA-3192``, on 1,045 port nets of a slice), and the check now fails such a run::
+
+    flat: FAIL func slow: setup WNS -866.3 ps, hold WNS -1041.0 ps, 1045 drivers with parasitics in part only
+
+Note that the port budgets of the top's constraints count from the register nearest the mean clock
+arrival. In the flat design that mean is taken over the partitions' registers too, so the top's port
+paths move by the difference between the flat mean and the top's own. The difference vanishes once the
+levels' clocks are balanced.
+
+Two runs are recorded. The first used the top of 15:28, which was built on the partitions' placement
+views, with the partitions of 15:07. The second used the top of 16:37, built on the routed views, with
+the partitions of 15:58 (slice) and 15:59 (front):
+
+======  ======  ===================  ===================  =====================  =====================
+Mode    Corner  Setup WNS, before    Setup WNS, after     Hold WNS, before       Hold WNS, after
+======  ======  ===================  ===================  =====================  =====================
+func    slow    -684.2 ps            -46.7 ps             -418.5 ps              +18.2 ps
+func    fast    -122.9 ps            +125.4 ps            -267.9 ps              +3.4 ps
+shift   slow    +2242.3 ps           +2730.9 ps           -631.8 ps              +12.1 ps
+shift   fast    +2778.0 ps           +3089.6 ps           -405.6 ps              -38.7 ps
+======  ======  ===================  ===================  =====================  =====================
+
+No run had an open partition pin. With the false paths on the scan data ports, the second run had the
+same twelve unconstrained endpoints in func as the top's gate, here at the partitions' first SI pins
+(``u_slice3/cmb_data_q[14]/SI`` and its like). With the two-cycle paths that replaced them (run at
+17:31) it has none, and the figures above are those of that run. The total negative setup slack at func
+and the slow corner fell from -772,329.7 ps to -947.6 ps.
+
+The first run failed on the clock. At the slow corner the top's registers saw the clock at 1,120 ps on
+average, the front's at 761 ps and the slices' at 630 to 662 ps, so every path from the top into a
+partition lost about 480 ps at setup and every path out of a partition lost as much at hold. The top
+had been built against the partitions' placement views, whose ``clk`` pin carries the whole unbuffered
+clock net of the partition (1,557 fF), so its tree was balanced against a load that the routed
+partitions do not have. The worst path between registers across a boundary was::
+
+    func   slow   setup u_slice3 input    -684.2  u_drain.grant_q[3]$_DFF_P_/QN -> u_slice3/dec_grant_q$_SDFF_PP0_/D
+
+In the second run the levels agree within 29.0 ps at the slow corner (mean arrival 610.1 ps at the top,
+631.6 to 639.1 ps in the partitions). One path between registers across a boundary still misses, and
+the worst hold crossing is at the fast corner::
+
+    func   slow   setup u_slice3 output    -17.7  u_slice3/sts_done$_DFF_P_/QN -> g_return[3].u_west.stage[0][1]$_DFF_P_/D
+    func   fast   hold  u_front  output     30.5  u_front/cmb_data[152]$_DFF_P_/QN -> u_dispatch.u_merge_data.q[152]$_DFF_P_/D
+
+The top alone, timed with the slice's slow view, gives -18.0 ps on the same kind of path (measured on
+``g_return[2]`` of the top of 16:33, where flat timing gave -17.2 ps), so view and flat timing agree
+within 1 ps there. The worst setup path of the second run lies in the top, from ``u_axil.clear_counts``
+on ``reg_clk`` (-46.7 ps), and the hold miss at the fast corner in shift lies at the top's AXI4-Lite
+outputs (``u_axil`` registers under ``scan_clk``, -38.7 ps).
+
+Flat timing reproduces each partition's own timing. Inside the partitions, the worst setup and hold
+slack between registers is the same flat as in a session of the partition alone: +28.16 ps and
++37.08 ps in the slice, and +16.29 ps and +38.08 ps in the front flat against +16.15 ps and +38.06 ps
+alone (slow corner, func).
+
+The bad input is ``tests/cases/flat_open_pin/open_pin.sed``, which leaves ``hld_last`` of
+``u_slice2`` open in a copy of the top's netlist. ``make flat-timing-bad`` runs func at the slow corner
+on it and expects the failure to name that pin::
+
+    flat: FAIL func slow: setup WNS -46.7 ps, 1 partition pins open or undriven, first u_slice2/hld_last
+
+The slack alone would not show the fault, since ``hld_last_q`` inside the slice also takes its data
+from other logic and stays timed.
+
 Targets
 -------
 
-The floorplan check (``scripts/check_floorplan.tcl``) already covers the starting utilization, the SLVT share at placement, the
-channels between partitions, ``MAX_ROUTING_LAYER`` and the layers of the supply shapes, and the
-sign-off command checks the routed wires against the top layer. ``scripts/targets.py`` checks the rest:
+The floorplan check (``scripts/check_floorplan.tcl``) covers the floorplan and the placed design, and
+the sign-off command checks the routed wires against the top layer. ``scripts/targets.py`` reads the
+newest database of each level (``final.def``, else the routed, CTS or placed one, and it names the one
+that it read) and checks the rest:
 
 - the other layer settings of each level (``MIN_ROUTING_LAYER``, ``MIN_CLK_ROUTING_LAYER`` and the pin
   layers) lie within M1 to M6 in the partitions and M1 to M7 at the top;
 - the partitions' supply straps stay within M6, and the top's power grid has straps on M8 and M9;
-- the SLVT share of each database after placement (CTS, routed, final), at most 25%;
+- the SLVT share of the newest database, at most 25% of the standard cells other than taps, fill and
+  decaps;
+- the starting utilization of each partition in its ``floorplan.def``, within one point of 56% (slice)
+  and 54% (front), taken as the standard cells other than taps, ties and fill over the core less the
+  SRAMs, and the same ratio in the newest database for comparison;
+- the channels between the partitions in the top's newest database, west to east, at most 12 um;
+- the clock arrival across levels, from flat timing: the mean arrival of ``clk`` at the registers of
+  the top and of each partition, at both corners, must agree within 5% of the core period (37.0 ps);
 - the read-modify-write assertion ``a_rmw_write_back`` exists in the slice's banks and checks a
   bound of at most 7 cycles, stays quiet in the bench's ``small_buffers`` run, and fires on a copy of
   the slice patched with ``tests/cases/rmw_late/late_write_back.patch``, which delays the write-back by
   two cycles (8 cycles from read to write-back).
 
-=========  =====  ===========  ==================
-Level      CTS    Routed       Final
-=========  =====  ===========  ==================
-rdm_slice  4.4%   5.0%         5.0%
-rdm_front  4.7%   6.5%         6.5%
-rdm_top    5.9%   13.7%        no final database
-=========  =====  ===========  ==================
+The specification gives no figure for the clock across levels. The check takes the window that the
+sign-off command applies on ASAP7 to the registers on port paths (5% of the period), because every path
+across a partition boundary runs from a port register of one level to a port register of the other. It
+needs ``make flat-timing`` to have written ``build/checks/flat/levels/clock_func_slow.txt`` and
+``clock_func_fast.txt``, and fails without them.
 
-The SLVT shares are taken over every standard cell other than taps, fill and decaps. The top's routed
-database has 73,626 such cells against 44,319 after CTS, so about 29,000 cells were added between the
-clock tree and routing, about 7,500 of them SLVT. The share is within the limit, but the growth is
-worth a look in the top's repair settings.
+Databases of 15:58 (slice), 15:59 (front) and 16:37 (top), with the flat timing of the same top, run
+at 17:31:
+
+=========  ==========  ======  ============  ==============================  ======
+Level      Database    SLVT    Utilization   Mean ``clk`` arrival,           Result
+                               start, final  slow and fast
+=========  ==========  ======  ============  ==============================  ======
+rdm_slice  final.def   4.8%    56.0%, 65.8%  631.6 to 635.3, 393.3 to 401.9  pass
+rdm_front  final.def   4.2%    54.0%, 65.6%  639.1 ps, 393.1 ps              pass
+rdm_top    final.def   5.6%                  610.1 ps, 377.8 ps              pass
+=========  ==========  ======  ============  ==============================  ======
+
+The levels' mean arrivals lie within 29.0 ps at the slow corner and 24.1 ps at the fast one, against
+37.0 ps. The channels at the top are 10.96 um between ``u_front`` and ``u_slice0`` and 11.34 um between
+the slices. On the first top (15:28, placement views) the clock check failed by 490.5 ps at the slow
+corner and 304.3 ps at the fast one, and that top held 77,271 cells with 17.7% SLVT, against 41,934 cells
+and 5.6% now. Note that the spread moved from 22.2 ps to 29.0 and 37.4 ps over three tops built between
+16:20 and 16:37, so it stands close to the limit.
 
 The patched slice gave 88 failures of ``a_rmw_write_back``, the first at 55,870 ps in
 ``u_slice0.u_banks.g_rmw_check[0]``. Note that the bench's own comparison still passed that run:
@@ -142,6 +348,9 @@ settings with ``IO_PLACER_V`` on M8, which the check refuses::
 What was not run
 ----------------
 
-Flat timing across the hierarchy is not written yet. The scan shift was run on the placed and routed
-databases only, since no level has a final database from the current placement. The four-state run
-uses idle inputs, so it does not cover a reset in mid-traffic, which the bench's reset runs do.
+The flow gate and flat timing ran on the databases named above while the top was still being rebuilt,
+so the top's figures are those of one snapshot (16:37). ``targets`` reads the DEFs in the build folder
+directly, so a run while the flow rewrites them reports the level as missing. The scan shift was run
+on the placed and routed databases only, since no level had a final database from the current placement
+when it ran. The four-state run uses idle inputs, so it does not cover a reset in mid-traffic, which the
+bench's reset runs do. Sign-off's ``constrained`` check was not run on the top here.

@@ -7,15 +7,21 @@ import re
 import sys
 
 LEVELS = {
-    "rdm_slice": {"top_layer": 6, "pdn": "flow/common/pdn_partition.tcl"},
-    "rdm_front": {"top_layer": 6, "pdn": "flow/common/pdn_partition.tcl"},
-    "rdm_top": {"top_layer": 7, "pdn": "flow/rdm_top/pdn.tcl"},
+    "rdm_slice": {"top_layer": 6, "pdn": "flow/common/pdn_partition.tcl", "utilization": 56.0},
+    "rdm_front": {"top_layer": 6, "pdn": "flow/common/pdn_partition.tcl", "utilization": 54.0},
+    "rdm_top": {"top_layer": 7, "pdn": "flow/rdm_top/pdn.tcl", "utilization": None},
 }
+PARTITIONS = ("u_front", "u_slice0", "u_slice1", "u_slice2", "u_slice3")
 POWER_LAYERS = (8, 9)
 SLVT_LIMIT = 25.0
 RMW_LIMIT = 7
-LATER_STAGES = ("cts", "routed", "final")
+UTILIZATION_TOLERANCE = 1.0
+CHANNEL_LIMIT = 12.0
+CORE_PERIOD = 740.7
+LEVEL_SKEW_SHARE = 0.05
+STAGES = ("final", "routed", "cts", "placed")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PLATFORM_LEF = "/opt/orfs/flow/platforms/asap7/lef"
 
 failures = 0
 config_files = {}
@@ -61,33 +67,167 @@ def check_layers(level):
                f"supply straps on M{', M'.join(map(str, stripes))}, at most M{limit}")
 
 
-# Count SLVT cells in the stages after placement, which the floorplan check does not read
-def check_slvt(level, build):
-    seen = 0
-    for stage in LATER_STAGES:
-        path = os.path.join(build, level, "pnr", f"{stage}.def")
+# Master sizes and classes from the kit's LEF and the partitions' abstracts
+def lef_masters(build):
+    masters = {}
+    paths = [os.path.join(PLATFORM_LEF, name) for name in os.listdir(PLATFORM_LEF) if name.endswith(".lef")]
+    paths += [os.path.join(build, block, "pnr", "views", f"{block}.lef") for block in ("rdm_front", "rdm_slice")]
+    for path in paths:
         if not os.path.exists(path):
             continue
-        seen += 1
-        total = slvt = 0
-        inside = False
-        with open(path) as deffile:
-            for line in deffile:
-                if line.startswith("COMPONENTS"):
-                    inside = True
-                elif line.startswith("END COMPONENTS"):
-                    break
-                elif inside and line.lstrip().startswith("- "):
-                    master = line.split()[2]
-                    if "_ASAP7_75t_" not in master or PHYSICAL.match(master):
-                        continue
-                    total += 1
-                    slvt += master.endswith("_ASAP7_75t_SL")
-        share = 100.0 * slvt / total if total else 0.0
-        report(total > 0 and share <= SLVT_LIMIT, f"{level}/slvt/{stage}",
-               f"{share:.1f}% SLVT of {total} cells, limit {SLVT_LIMIT:.0f}%")
-    if seen == 0:
-        print(f"INFO {level}/slvt: no database after placement yet")
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+                masters[name] = {"class": "", "size": (0.0, 0.0)}
+            elif name and words[:1] == ["CLASS"]:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[:1] == ["SIZE"]:
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return masters
+
+
+# Rows and placed components of a DEF, in microns
+def read_def(path):
+    units = 1000.0
+    rows = []
+    components = []
+    inside = False
+    with open(path) as deffile:
+        for line in deffile:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("ROW "):
+                words = line.split()
+                rows.append((float(words[3]) / units, float(words[4]) / units, int(words[7]), float(words[11]) / units))
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                x, y, orient = (float(place.group(1)) / units, float(place.group(2)) / units, place.group(3)) if place else (None, None, None)
+                components.append((words[1], words[2], x, y, orient))
+    return rows, components
+
+
+def newest_stage(level, build, stages=STAGES):
+    for stage in stages:
+        path = os.path.join(build, level, "pnr", f"{stage}.def")
+        if os.path.exists(path):
+            return stage, path
+    return None, None
+
+
+# Count SLVT cells in the newest database after placement
+def check_slvt(level, build):
+    stage, path = newest_stage(level, build)
+    if not stage:
+        report(False, f"{level}/slvt", "no database after placement")
+        return
+    total = slvt = 0
+    for _, master, _, _, _ in read_def(path)[1]:
+        if "_ASAP7_75t_" not in master or PHYSICAL.match(master):
+            continue
+        total += 1
+        slvt += master.endswith("_ASAP7_75t_SL")
+    share = 100.0 * slvt / total if total else 0.0
+    report(total > 0 and share <= SLVT_LIMIT, f"{level}/slvt",
+           f"{share:.1f}% SLVT of {total} cells in {stage}.def, limit {SLVT_LIMIT:.0f}%")
+
+
+# Utilization: standard cells other than taps, ties and fill, over the core less the macros
+def utilization(path, masters):
+    rows, components = read_def(path)
+    heights = sorted({row[1] for row in rows})
+    x0 = min(row[0] for row in rows)
+    x1 = max(row[0] + row[2] * row[3] for row in rows)
+    y0 = heights[0]
+    y1 = heights[-1] + min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    cells = macros = 0.0
+    for _, master, _, _, _ in components:
+        info = masters.get(master)
+        if not info:
+            continue
+        area = info["size"][0] * info["size"][1]
+        if info["class"].startswith("BLOCK"):
+            macros += area
+        elif info["class"] == "CORE":
+            cells += area
+    core = (x1 - x0) * (y1 - y0)
+    return 100.0 * cells / (core - macros), cells, core, macros
+
+
+# Starting utilization from the floorplan, and the figure of the newest database beside it
+def check_utilization(level, build, masters):
+    wanted = LEVELS[level]["utilization"]
+    if wanted is None:
+        return
+    path = os.path.join(build, level, "pnr", "floorplan.def")
+    if not os.path.exists(path):
+        report(False, f"{level}/utilization/start", f"no {path}")
+        return
+    share, cells, core, macros = utilization(path, masters)
+    report(abs(share - wanted) <= UTILIZATION_TOLERANCE, f"{level}/utilization/start",
+           f"{share:.1f}% in floorplan.def (cells {cells:.0f} um2, core {core:.0f} um2, macros {macros:.0f} um2), "
+           f"target {wanted:.0f}% within {UTILIZATION_TOLERANCE:.0f}")
+    stage, path = newest_stage(level, build)
+    if stage:
+        share, cells, _, _ = utilization(path, masters)
+        print(f"INFO {level}/utilization/{stage}: {share:.1f}% (cells {cells:.0f} um2)")
+
+
+# Channels between the partitions of the top, west to east
+def check_channels(build, masters):
+    stage, path = newest_stage("rdm_top", build)
+    if not stage:
+        report(False, "rdm_top/channels", "no placed database of the top")
+        return
+    placed = {name: (master, x, y, orient) for name, master, x, y, orient in read_def(path)[1] if name in PARTITIONS}
+    if sorted(placed) != sorted(PARTITIONS):
+        report(False, "rdm_top/channels", f"partitions found in {stage}.def: {sorted(placed)}")
+        return
+    spans = []
+    for name in PARTITIONS:
+        master, x, _, orient = placed[name]
+        width, height = masters[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width = height
+        spans.append((x, x + width, name))
+    spans.sort()
+    for (_, east, west_name), (west, _, east_name) in zip(spans, spans[1:]):
+        channel = west - east
+        report(0.0 <= channel <= CHANNEL_LIMIT, f"rdm_top/channels/{west_name}-{east_name}",
+               f"{channel:.2f} um in {stage}.def, limit {CHANNEL_LIMIT:.0f}")
+
+
+# Clock arrival at each level's registers, from flat timing
+def check_levels_clock(flat_dir):
+    limit = LEVEL_SKEW_SHARE * CORE_PERIOD
+    for corner in ("slow", "fast"):
+        path = os.path.join(flat_dir, f"clock_func_{corner}.txt")
+        if not os.path.exists(path):
+            report(False, f"clock/levels/{corner}", f"no flat timing figures {path}")
+            continue
+        means = {}
+        for line in open(path):
+            words = line.split()
+            if len(words) == 6 and words[0] == "clk":
+                means[words[1]] = float(words[4])
+        if "top" not in means or not all(name in means for name in PARTITIONS):
+            report(False, f"clock/levels/{corner}", f"levels missing in {path}: {sorted(means)}")
+            continue
+        figures = ", ".join(f"{name} {means[name]:.1f}" for name in ("top",) + PARTITIONS)
+        print(f"INFO clock/insertion/{corner}: mean clk arrival at the registers, ps: {figures}")
+        spread = max(means.values()) - min(means.values())
+        worst = max(PARTITIONS, key=lambda name: abs(means[name] - means["top"]))
+        report(spread <= limit, f"clock/levels/{corner}",
+               f"{spread:.1f} ps between the levels' mean arrivals (top against {worst}: "
+               f"{means[worst] - means['top']:+.1f} ps), limit {limit:.1f} ps")
 
 
 # Confirm the read-modify-write assertion and its bound in the slice RTL
@@ -123,15 +263,20 @@ def main():
     parser.add_argument("--rmw-good-log")
     parser.add_argument("--rmw-log")
     parser.add_argument("--config", action="append", default=[], help="LEVEL=FILE in place of the flow's settings")
+    parser.add_argument("--flat", default="build/checks/flat/levels", help="folder of the flat timing figures")
     args = parser.parse_args()
     for entry in args.config:
         level, path = entry.split("=", 1)
         config_files[level] = os.path.abspath(path)
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
+    masters = lef_masters(args.build)
     for level in LEVELS:
         check_layers(level)
         check_slvt(level, args.build)
+        check_utilization(level, args.build, masters)
+    check_channels(args.build, masters)
+    check_levels_clock(args.flat)
     check_rmw_assertion()
     if args.rmw_log or args.rmw_good_log:
         check_rmw_runs(args.rmw_good_log, args.rmw_log)

@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+# Flow stop conditions: verdict
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+UNTIMED = ("unconstrained_endpoints", "no_clock", "no_input_delay", "no_output_delay")
+NOTHING = re.compile(r"not found|does nothing|matches nothing", re.I)
+VIOLATION = re.compile(r"^\s*violation type:", re.I)
+
+failures = []
+
+
+def report(ok, condition, detail):
+    print(f"{'PASS' if ok else 'FAIL'} {condition}: {detail}")
+    if not ok:
+        failures.append(condition)
+
+
+def pending_rows(path):
+    rows = []
+    for line in open(path):
+        key = line.split(None, 1)[0] if line.strip() and not line.startswith("#") else ""
+        if key.count(":") >= 1:
+            rows.append(key.split(":"))
+    return rows
+
+
+# A row names the level (with *), the slack check, and optionally one item such as setup/func/slow
+def pending_covers(rows, level, item):
+    for parts in rows:
+        if not fnmatch.fnmatchcase(level, parts[0]) or parts[1] != "slack":
+            continue
+        if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]):
+            return True
+    return False
+
+
+def gate_lines(log):
+    return [line[len("gate: "):].rstrip("\n") for line in open(log) if line.startswith("gate: ")]
+
+
+# Warnings printed while the constraints were read, other than the libraries' own
+def constraint_warnings(log):
+    inside = False
+    found = []
+    for line in open(log):
+        if line.startswith("gate: constraints begin"):
+            inside = True
+        elif line.startswith("gate: constraints end"):
+            inside = False
+        elif inside and (line.startswith("[ERROR") or NOTHING.search(line)):
+            found.append(line.strip())
+    return found
+
+
+def listed(path):
+    if not os.path.exists(path):
+        return None
+    return [line.strip() for line in open(path) if line.strip() and not line.startswith("Warning:")]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--dir", required=True, help="folder of the gate's sessions")
+    parser.add_argument("--modes", default="func shift")
+    parser.add_argument("--drc-report", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+    level = args.level
+    modes = args.modes.split()
+    logs = {mode: os.path.join(args.dir, f"{mode}.log") for mode in modes}
+    for mode, log in logs.items():
+        if not os.path.exists(log) or not any(line.startswith("gate: slack") for line in open(log)):
+            report(False, "session", f"{log} has no slack lines: the {mode} session did not finish")
+            print(f"flow-gate {level}: FAIL (session)")
+            sys.exit(1)
+    print(f"flow-gate {level}: {gate_lines(logs[modes[0]])[0]}")
+
+    # Parasitics extracted from the routed wires
+    estimated = [line for line in gate_lines(logs[modes[0]]) if line.startswith("extraction_fault")]
+    report(not estimated, "extraction", estimated[0] if estimated else "parasitics extracted from the routed database")
+
+    # Unconstrained endpoints and untimed ports or registers
+    for mode in modes:
+        counts = []
+        for kind in UNTIMED:
+            names = listed(os.path.join(args.dir, f"setup_{mode}_{kind}.txt"))
+            if names is None:
+                report(False, "unconstrained", f"{mode}: no check_setup listing for {kind}")
+                continue
+            counts.append((kind, names))
+        bad = [(kind, names) for kind, names in counts if names]
+        detail = ", ".join(f"{len(names)} {kind} (first {names[0]})" for kind, names in bad)
+        report(not bad, "unconstrained", f"{mode}: {detail or 'none'}")
+
+    # Constraints that match nothing
+    for mode in modes:
+        found = constraint_warnings(logs[mode])
+        report(not found, "constraint_matches_nothing",
+               f"{mode}: {len(found)} warnings" + (f", first: {found[0]}" if found else ""))
+
+    # Physical conditions, from the first mode's session
+    lines = gate_lines(logs[modes[0]])
+    macro_faults = [line for line in lines if line.startswith("macro_fault")]
+    macro_faults += [line for line in lines if line.startswith("placement_fault")]
+    macros = next((line.split()[1] for line in lines if line.startswith("macros ")), None)
+    report(macros is not None and not macro_faults, "illegal_macro",
+           f"{macros} macros, {len(macro_faults)} faults" + (f", first: {macro_faults[0]}" if macro_faults else ""))
+
+    supply_faults = [line for line in lines if line.startswith("supply_fault")]
+    unjoined = next((int(line.split()[1]) for line in lines if line.startswith("supply_unjoined")), None)
+    report(unjoined == 0 and not supply_faults, "unconnected_supply",
+           f"{unjoined} supply pins off a supply net" + (f", first: {supply_faults[0]}" if supply_faults else ""))
+
+    unrouted = next((int(line.split()[1]) for line in lines if line.startswith("unrouted ")), None)
+    first = next((line for line in lines if line.startswith("unrouted_net")), "")
+    report(unrouted == 0, "unrouted_net", f"{unrouted} signal nets without wires" + (f", first: {first}" if first else ""))
+
+    # Router violations, from its own report and from a check of the final database
+    for path in (args.drc_report, os.path.join(args.dir, "drc.rpt")):
+        if not os.path.exists(path):
+            report(False, "router_drc", f"no report {path}")
+            continue
+        count = sum(1 for line in open(path) if VIOLATION.match(line))
+        report(count == 0, "router_drc", f"{count} violations in {path}")
+
+    # Negative slack that the pending list does not name
+    rows = pending_rows(args.pending)
+    for mode in modes:
+        for line in gate_lines(logs[mode]):
+            if not line.startswith("slack "):
+                continue
+            _, item, worst, total = line.split()
+            worst = float(worst)
+            if estimated:
+                report(False, "slack", f"{item} {worst:+.1f} ps on placement estimates, since extraction failed")
+            elif worst >= 0:
+                report(True, "slack", f"{item} {worst:+.1f} ps")
+            elif pending_covers(rows, level, item):
+                report(True, "slack", f"{item} {worst:+.1f} ps (TNS {float(total):.1f}), listed in {args.pending}")
+            else:
+                report(False, "slack", f"{item} {worst:+.1f} ps (TNS {float(total):.1f}), not listed in {args.pending}")
+
+    if failures:
+        names = sorted(set(failures), key=failures.index)
+        print(f"flow-gate {level}: FAIL ({', '.join(names)})")
+        sys.exit(1)
+    print(f"flow-gate {level}: PASS")
+
+
+if __name__ == "__main__":
+    main()
