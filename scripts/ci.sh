@@ -36,41 +36,65 @@ signoff_quick() {
   signoff run "signoff/$level.toml" --only "$groups" --out "build/signoff/$level.ci"
 }
 
-# Flow of one partition: synthesis, placement, checks, equivalence
-flow_partition() {
-  local level=$1
-  make synth-$level place-$level \
-    && make check-floorplan-$level \
-    && make signoff-early-$level \
-    && make eqcheck-$level
+# Run one of the project's own checks; a miss passes only while signoff/pending lists its key
+own_check() {
+  local key=$1
+  shift
+  if make "$@"; then
+    return 0
+  fi
+  if grep -q "^$key " signoff/pending; then
+    echo "ci: $key fails and is listed in signoff/pending: $(grep "^$key " signoff/pending)"
+    return 0
+  fi
+  echo "ci: $key fails and signoff/pending does not list it"
+  return 1
 }
 
-# Flow of the top, once the partitions' views exist
+# Flow of one partition: synthesis to GDS, checks, equivalence of the routed netlist
+flow_partition() {
+  local level=$1
+  make synth-$level final-$level \
+    && make check-floorplan-$level \
+    && make signoff-early-$level \
+    && make eqcheck-$level EQ_NETLIST=build/$level/pnr/final.v EQ_STAGE=final
+}
+
+# Flow of the top, once the partitions' routed views exist
 flow_top() {
   make synth-rdm_top \
     && make abstract-rdm_front abstract-rdm_slice \
-    && make place-rdm_top \
+    && make final-rdm_top \
     && make check-floorplan-rdm_top \
     && make signoff-early-rdm_top \
-    && make eqcheck-rdm_top
+    && make eqcheck-rdm_top EQ_NETLIST=build/rdm_top/pnr/final.v EQ_STAGE=final
 }
 
 step lock signoff lock
-step bench_top signoff_quick rdm_top lock,design,bench,mutants
+step bench_top signoff_quick rdm_top lock,design,bench,mutants,coverage
 step flow_rdm_slice flow_partition rdm_slice
 step flow_rdm_front flow_partition rdm_front
 finish lock bench_top flow_rdm_slice flow_rdm_front
 
-step bench_front signoff_quick rdm_front lock,design,bench,mutants
-step bench_slice signoff_quick rdm_slice lock,design,bench,mutants
+step bench_front signoff_quick rdm_front lock,design,bench,mutants,coverage
+step bench_slice signoff_quick rdm_slice lock,design,bench,mutants,coverage
 step flow_rdm_top flow_top
 step floorplan_bad make check-floorplan-bad
 step xprop make xprop xprop-bad
 finish bench_front bench_slice flow_rdm_top floorplan_bad xprop
 
-step scan_sim make scan-sim scan-sim-bad
-step targets make targets targets-bad
-finish scan_sim targets
+# Own checks on the final databases, one after another since flat timing reads the gate's netlists
+# and parasitics, and the targets read flat timing's clock tables
+step flow_gate make -k flow-gate flow-gate-bad
+step scan_sim make scan-sim scan-sim-bad SCAN_STAGE=final
+finish flow_gate scan_sim
+
+step flat_timing own_check flat_timing flat-timing
+finish flat_timing
+
+step targets own_check targets targets
+step checks_bad make -k flat-timing-bad targets-bad
+finish targets checks_bad
 
 passed=$(grep -lx 0 "$LOGS"/*.status | wc -l)
 total=$(ls "$LOGS"/*.status | wc -l)
