@@ -20,6 +20,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
                          $(ABSTRACT_DIR)/rdm_front/pnr/views/rdm_front_fast.lib \
                          $(ABSTRACT_DIR)/rdm_slice/pnr/views/rdm_slice_fast.lib
 
+# Partitions' layouts for the GDS merge
+export ADDITIONAL_GDS  = $(ABSTRACT_DIR)/rdm_front/pnr/final.gds \
+                         $(ABSTRACT_DIR)/rdm_slice/pnr/final.gds
+
 # Floorplan
 export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
@@ -35,6 +39,8 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
+export FASTROUTE_TCL         = $(LEVEL_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_chains.tcl
@@ -42,6 +48,11 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_DENSITY        = 0.60
 export TNS_END_PERCENT      = 100
 export POST_RESIZE_TCL      = $(COMMON_DIR)/repair_place.tcl
+#
+# Keep 30% of each slew limit in hand, because routed nets into the partitions'
+# pins (320 ps limit in their views) came out up to 0.46 ns after repair on
+# estimates had met the limit.
+export SLEW_MARGIN          = 30
 
 # Clock tree and repair
 export PRE_CTS_TCL            = $(COMMON_DIR)/cts_setup.tcl
@@ -49,8 +60,12 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_DIR)/repair_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
+#
+# A hold margin just under zero stops the padding of endpoints that already meet
+# hold, which took 4,500 buffers at the top. Hold then holds at both corners
+# with the single-corner timing that sign-off uses.
+export HOLD_SLACK_MARGIN      = -1
 export SETUP_SLACK_MARGIN     = 0
 
 # Final report
