@@ -1,4 +1,4 @@
-include = "signoff/rdm_top.limits.toml"
+include = ["signoff/rdm_top.limits.toml", "signoff/rdm_top.power.toml"]
 design = "designs/rdm_top.json"
 patience = 3
 
