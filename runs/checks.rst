@@ -20,7 +20,7 @@ Target                        What it does                                      
 ``flow-gate-bad``             Same, on a broken slice database and faulty constraints      refused
 ``flat-timing``               Top and partitions timed flat, both modes, both corners      fail
 ``flat-timing-bad``           Same, with one slice pin left open in the top's netlist      refused
-``targets``                   Layers, SLVT, utilization, channels, clock across levels,    fail
+``targets``                   Layers, SLVT, utilization, channels, clock across levels,    pass
                               read-modify-write
 ``targets-bad``               Same, with a slice pin layer on M8                           refused
 ============================  ===========================================================  ============
@@ -147,7 +147,7 @@ while the constraints are read, because that is when the timing graph is first b
 counted as constraint faults.
 
 The gate was run on the partitions' final databases of 15:58 (slice) and 15:59 (front) and on the top's
-of 16:37, which was built on the partitions' routed views:
+of 17:50, which was built on the partitions' routed views (run at 18:02):
 
 =========  ==========  ==========  ==========  ==========  ==========  ==========
 Level      Setup SS    Hold SS     Setup FF    Hold FF     Hold SS     Hold FF
@@ -155,11 +155,11 @@ Level      Setup SS    Hold SS     Setup FF    Hold FF     Hold SS     Hold FF
 =========  ==========  ==========  ==========  ==========  ==========  ==========
 rdm_slice  +17.4 ps    +21.0 ps    +122.8 ps   +10.1 ps    +21.0 ps    +10.1 ps
 rdm_front  +12.9 ps    +18.2 ps    +104.9 ps   +10.0 ps    +18.2 ps    +10.0 ps
-rdm_top    -46.7 ps    -2.1 ps     +141.9 ps   +2.4 ps     -2.2 ps     -22.3 ps
+rdm_top    -31.4 ps    +20.9 ps    +165.9 ps   +5.0 ps     +20.9 ps    +5.0 ps
 =========  ==========  ==========  ==========  ==========  ==========  ==========
 
 The router's check of each final database finds no violation, and the partitions pass every condition.
-The first run on this top (at 16:47) failed on ``unconstrained``::
+A run at 16:47 on the top of 16:37 failed on ``unconstrained``::
 
     FAIL unconstrained: func: 12 unconstrained_endpoints (first u_axil.aw_addr[7]$_DFFE_PP_/SI)
 
@@ -167,12 +167,13 @@ The twelve endpoints were the first flop of each scan chain: the SI pins of ``u_
 ``u_ingress.u_llr_data.q[21]`` and the ten ``scan_in`` pins of the partitions. Their only data comes
 from a ``scan_in`` port, and the top's func constraints then declared ``set_false_path -from [get_ports
 scan_in*]``, which left them with no timed path. The constraints now give the scan data ports two-cycle
-paths in func instead, and the run at 17:31 on the same database finds no unconstrained endpoint. Before
+paths in func instead, and a run at 17:31 on the same database found no unconstrained endpoint. Before
 that change the worst setup paths of the top were those scan ports (-220.9 ps at the slow corner on the
 top of 16:20, ``scan_in[10]`` to the SI pin of ``u_slice3/cmb_data_q[14]``).
 
-The top passes the gate at 17:31 only because ``signoff/pending`` still holds the row ``rdm_top:slack``
-from before the top was routed. That row must carry the figures above, or the gate fails the top.
+The top passes the gate at 18:02 only because ``signoff/pending`` still holds the row ``rdm_top:slack``
+from before the top was routed. Its one miss, -31.4 ps at the slow corner from ``u_axil.clear_counts``
+on ``reg_clk``, must stand in that row with its figure, or the gate fails the top.
 
 ``make flow-gate-bad`` runs two bad cases from ``tests/cases/flow_gate_bad/``. The first breaks a copy
 of the slice's final database with ``break.tcl`` (one SRAM turned to R90, the wires of ``dec_grant``
@@ -231,24 +232,25 @@ arrival. In the flat design that mean is taken over the partitions' registers to
 paths move by the difference between the flat mean and the top's own. The difference vanishes once the
 levels' clocks are balanced.
 
-Two runs are recorded. The first used the top of 15:28, which was built on the partitions' placement
-views, with the partitions of 15:07. The second used the top of 16:37, built on the routed views, with
-the partitions of 15:58 (slice) and 15:59 (front):
+Three runs are recorded, all with the partitions' final databases: the top of 15:28, built on the
+partitions' placement views (with the partitions of 15:07), and the tops of 16:37 and 17:50, built on
+the routed views (with the partitions of 15:58 and 15:59). The 16:37 figures come from a run at 17:31,
+after the change of the scan port exceptions described under the flow stop conditions, and the 17:50 figures from a run at 18:02:
 
-======  ======  ===================  ===================  =====================  =====================
-Mode    Corner  Setup WNS, before    Setup WNS, after     Hold WNS, before       Hold WNS, after
-======  ======  ===================  ===================  =====================  =====================
-func    slow    -684.2 ps            -46.7 ps             -418.5 ps              +18.2 ps
-func    fast    -122.9 ps            +125.4 ps            -267.9 ps              +3.4 ps
-shift   slow    +2242.3 ps           +2730.9 ps           -631.8 ps              +12.1 ps
-shift   fast    +2778.0 ps           +3089.6 ps           -405.6 ps              -38.7 ps
-======  ======  ===================  ===================  =====================  =====================
+=====  =========  =========  =========  =========  =========  =========  =========
+Top    Setup SS   Hold SS    Setup FF   Hold FF    Hold SS    Hold FF    Setup TNS
+       func       func       func       func       shift      shift      SS func
+=====  =========  =========  =========  =========  =========  =========  =========
+15:28  -684.2 ps  -418.5 ps  -122.9 ps  -267.9 ps  -631.8 ps  -405.6 ps  -772,330
+16:37  -46.7 ps   +18.2 ps   +125.4 ps  +3.4 ps    +12.1 ps   -38.7 ps   -948
+17:50  -31.4 ps   +18.2 ps   +146.8 ps  +5.0 ps    +18.2 ps   +5.0 ps    -205
+=====  =========  =========  =========  =========  =========  =========  =========
 
-No run had an open partition pin. With the false paths on the scan data ports, the second run had the
-same twelve unconstrained endpoints in func as the top's gate, here at the partitions' first SI pins
-(``u_slice3/cmb_data_q[14]/SI`` and its like). With the two-cycle paths that replaced them (run at
-17:31) it has none, and the figures above are those of that run. The total negative setup slack at func
-and the slow corner fell from -772,329.7 ps to -947.6 ps.
+Setup in shift has over 2.2 ns of slack in every run. No run had an open partition pin, and the two runs
+on the routed views had no driver with parasitics in part only (that condition was added after the first
+run). With the false paths on the scan data ports, the 16:37 top had the same twelve
+unconstrained endpoints in func as the top's gate, here at the partitions' first SI pins
+(``u_slice3/cmb_data_q[14]/SI`` and its like). With the two-cycle paths that replaced them it has none.
 
 The first run failed on the clock. At the slow corner the top's registers saw the clock at 1,120 ps on
 average, the front's at 761 ps and the slices' at 630 to 662 ps, so every path from the top into a
@@ -259,18 +261,20 @@ partitions do not have. The worst path between registers across a boundary was::
 
     func   slow   setup u_slice3 input    -684.2  u_drain.grant_q[3]$_DFF_P_/QN -> u_slice3/dec_grant_q$_SDFF_PP0_/D
 
-In the second run the levels agree within 29.0 ps at the slow corner (mean arrival 610.1 ps at the top,
-631.6 to 639.1 ps in the partitions). One path between registers across a boundary still misses, and
-the worst hold crossing is at the fast corner::
+On the routed views the levels agree within 29.0 ps (16:37) and 30.6 ps (17:50) at the slow corner.
+On the 16:37 top one path between registers across a boundary still missed, and the top alone, timed
+with the slice's slow view, gave the same figure within 1 ps (-18.0 ps on ``g_return[2]`` of the top of
+16:33, where flat timing gave -17.2 ps)::
 
     func   slow   setup u_slice3 output    -17.7  u_slice3/sts_done$_DFF_P_/QN -> g_return[3].u_west.stage[0][1]$_DFF_P_/D
-    func   fast   hold  u_front  output     30.5  u_front/cmb_data[152]$_DFF_P_/QN -> u_dispatch.u_merge_data.q[152]$_DFF_P_/D
 
-The top alone, timed with the slice's slow view, gives -18.0 ps on the same kind of path (measured on
-``g_return[2]`` of the top of 16:33, where flat timing gave -17.2 ps), so view and flat timing agree
-within 1 ps there. The worst setup path of the second run lies in the top, from ``u_axil.clear_counts``
-on ``reg_clk`` (-46.7 ps), and the hold miss at the fast corner in shift lies at the top's AXI4-Lite
-outputs (``u_axil`` registers under ``scan_clk``, -38.7 ps).
+On the 17:50 top every path between registers across a boundary meets timing. The worst are::
+
+    func   slow   setup u_slice0 output     31.6  u_slice0/hwb_data[155]$_DFF_P_/QN -> u_hwb_port.g_chain[0].u_stage.u_data.q[155]$_DFF_P_/D
+    func   fast   hold  u_front  output     28.6  u_front/cmb_data[129]$_DFF_P_/QN -> u_dispatch.u_merge_data.q[129]$_DFF_P_/D
+
+The run still fails on one group of paths inside the top, from ``u_axil.clear_counts`` on ``reg_clk``
+(-31.4 ps at the slow corner, as in the top's own gate).
 
 Flat timing reproduces each partition's own timing. Inside the partitions, the worst setup and hold
 slack between registers is the same flat as in a session of the partition alone: +28.16 ps and
@@ -282,6 +286,8 @@ The bad input is ``tests/cases/flat_open_pin/open_pin.sed``, which leaves ``hld_
 on it and expects the failure to name that pin::
 
     flat: FAIL func slow: setup WNS -46.7 ps, 1 partition pins open or undriven, first u_slice2/hld_last
+
+(This run used the top of 16:37.)
 
 The slack alone would not show the fault, since ``hld_last_q`` inside the slice also takes its data
 from other logic and stays timed.
@@ -316,24 +322,24 @@ across a partition boundary runs from a port register of one level to a port reg
 needs ``make flat-timing`` to have written ``build/checks/flat/levels/clock_func_slow.txt`` and
 ``clock_func_fast.txt``, and fails without them.
 
-Databases of 15:58 (slice), 15:59 (front) and 16:37 (top), with the flat timing of the same top, run
-at 17:31:
+Databases of 15:58 (slice), 15:59 (front) and 17:50 (top), with the flat timing of the same top, run
+at 18:02:
 
 =========  ==========  ======  ============  ==============================  ======
 Level      Database    SLVT    Utilization   Mean ``clk`` arrival,           Result
                                start, final  slow and fast
 =========  ==========  ======  ============  ==============================  ======
-rdm_slice  final.def   4.8%    56.0%, 65.8%  631.6 to 635.3, 393.3 to 401.9  pass
-rdm_front  final.def   4.2%    54.0%, 65.6%  639.1 ps, 393.1 ps              pass
-rdm_top    final.def   5.6%                  610.1 ps, 377.8 ps              pass
+rdm_slice  final.def   4.8%    56.0%, 65.8%  617.2 to 623.4, 386.7 to 394.6  pass
+rdm_front  final.def   4.2%    54.0%, 65.6%  630.0 ps, 394.2 ps              pass
+rdm_top    final.def   2.6%                  599.4 ps, 369.3 ps              pass
 =========  ==========  ======  ============  ==============================  ======
 
-The levels' mean arrivals lie within 29.0 ps at the slow corner and 24.1 ps at the fast one, against
-37.0 ps. The channels at the top are 10.96 um between ``u_front`` and ``u_slice0`` and 11.34 um between
-the slices. On the first top (15:28, placement views) the clock check failed by 490.5 ps at the slow
-corner and 304.3 ps at the fast one, and that top held 77,271 cells with 17.7% SLVT, against 41,934 cells
-and 5.6% now. Note that the spread moved from 22.2 ps to 29.0 and 37.4 ps over three tops built between
-16:20 and 16:37, so it stands close to the limit.
+The levels' mean arrivals lie within 30.6 ps at the slow corner and 25.3 ps at the fast one, against
+37.0 ps, with the top's registers early. The channels at the top are 10.96 um between ``u_front`` and
+``u_slice0`` and 11.34 um between the slices. On the first top (15:28, placement views) the clock check
+failed by 490.5 ps at the slow corner and 304.3 ps at the fast one, and that top held 77,271 cells with
+17.7% SLVT, against 40,040 cells and 2.6% now. The spread moved between 22.2 ps and 37.4 ps over the
+tops built from 16:20 on, so it stands close to the limit.
 
 The patched slice gave 88 failures of ``a_rmw_write_back``, the first at 55,870 ps in
 ``u_slice0.u_banks.g_rmw_check[0]``. Note that the bench's own comparison still passed that run:
@@ -348,9 +354,9 @@ settings with ``IO_PLACER_V`` on M8, which the check refuses::
 What was not run
 ----------------
 
-The flow gate and flat timing ran on the databases named above while the top was still being rebuilt,
-so the top's figures are those of one snapshot (16:37). ``targets`` reads the DEFs in the build folder
-directly, so a run while the flow rewrites them reports the level as missing. The scan shift was run
-on the placed and routed databases only, since no level had a final database from the current placement
+The flow gate and flat timing ran while the top was still being rebuilt, so the top's figures are those
+of the snapshots named above (16:37 and 17:50). ``targets`` reads the DEFs in the build folder
+directly, so a run while the flow rewrites them reports the level as missing. The scan shift was run on
+the placed and routed databases only, since no level had a final database from the current placement
 when it ran. The four-state run uses idle inputs, so it does not cover a reset in mid-traffic, which the
 bench's reset runs do. Sign-off's ``constrained`` check was not run on the top here.
