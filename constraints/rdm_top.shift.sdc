@@ -8,7 +8,7 @@ create_clock -name scan_reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 22 [get_clocks {scan_clk scan_reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_reg_clk}]
 
-# Hold scan_en high to shift
+# Hold scan_en high, because this mode times the shift paths of the chains
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation

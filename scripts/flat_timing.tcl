@@ -94,6 +94,35 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digit
 # Worst path between registers into and out of each partition, at setup and at hold
 set launch [all_registers -clock_pins]
 set capture [all_registers -data_pins]
+
+# Slack between registers alone
+#
+# The port budgets count from the mean clock arrival at the registers, and here
+# that mean takes in the partitions' registers too, so port paths are judged by
+# the top's own sign-off, where the mean is that of the top's registers.
+set internal {}
+foreach {side} {max min} {
+  set worst 0.0
+  set total 0.0
+  set found 0
+  foreach path [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0.0] {
+    set slack [get_property $path slack]
+    set total [expr {$total + $slack}]
+    if {!$found || $slack < $worst} {
+      set worst $slack
+    }
+    set found 1
+  }
+  if {!$found} {
+    set worst [lindex [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 1] 0]
+    set worst [expr {$worst eq "" ? 0.0 : [get_property $worst slack]}]
+  }
+  lappend internal $worst $total
+}
+lassign $internal register_setup_wns register_setup_tns register_hold_wns register_hold_tns
+puts [format "flat: %s %s between registers: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f; all paths with ports: setup %.1f, hold %.1f" \
+  $mode $corner $register_setup_wns $register_setup_tns $register_hold_wns $register_hold_tns $setup_wns $hold_wns]
 set crossings {}
 foreach {instance level} $partitions {
   foreach direction {input output} {
@@ -142,7 +171,7 @@ close $clocks
 
 # Write the row of this session and the worst crossings
 set summary [open $out/summary_$name.txt w]
-puts $summary [format "%-6s %-6s %9.1f %10.1f %9.1f %10.1f %13d %9d" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $untimed [llength $open]]
+puts $summary [format "%-6s %-6s %9.1f %10.1f %9.1f %10.1f %13d %9d %11.1f %10.1f" $mode $corner $register_setup_wns $register_setup_tns $register_hold_wns $register_hold_tns $untimed [llength $open] $setup_wns $hold_wns]
 close $summary
 set detail [open $out/crossings_$name.txt w]
 foreach crossing [lsort -real -index 3 [lsearch -all -inline -not -index 3 $crossings none]] {
@@ -157,8 +186,8 @@ close $detail
 
 # Refuse negative slack, untimed endpoints, open pins and nets whose levels' parasitics do not join
 set faults {}
-if {$setup_wns < 0} { lappend faults "setup WNS [format %.1f $setup_wns] ps" }
-if {$hold_wns < 0} { lappend faults "hold WNS [format %.1f $hold_wns] ps" }
+if {$register_setup_wns < 0} { lappend faults "setup WNS [format %.1f $register_setup_wns] ps between registers" }
+if {$register_hold_wns < 0} { lappend faults "hold WNS [format %.1f $register_hold_wns] ps between registers" }
 if {$untimed > 0} { lappend faults "$untimed unconstrained endpoints, first $first_untimed" }
 if {[llength $open]} { lappend faults "[llength $open] partition pins open or undriven, first [lindex $open 0]" }
 if {$partial > 0} { lappend faults "$partial drivers with parasitics in part only" }
