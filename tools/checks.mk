@@ -178,7 +178,7 @@ flow-gate-bad-constraints:
 FLAT_DIR     := $(CHECKS_DIR)/flat
 FLAT_RUNS    := func_slow func_fast shift_slow shift_fast
 FLAT_BAD     := tests/cases/flat_open_pin
-FLAT_HEADER  := mode   corner  setup WNS  setup TNS  hold WNS   hold TNS  unconstrained  open pins
+FLAT_HEADER  := mode   corner  setup WNS  setup TNS  hold WNS   hold TNS  unconstrained  open pins  port setup  port hold  (between registers; port paths for information)
 
 flat_session = FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_INPUTS=$(GATE_DIR) \
 	FLAT_OUT=$(1) $(2) laypnr -threads 1 -exit scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1
