@@ -90,14 +90,16 @@ are those of the top-level testbench, the two models, and the flow.
        against 0.072 um.
      - minor
      - One row (0.27 um) between stacked SRAMs.
-     - Router DRC of each partition, floorplan check in CI
+     - Router DRC and the sign-off DRC of each partition
+       (``runs/signoff-rdm_slice-first.rst``,
+       ``runs/signoff-rdm_front-first.rst``), floorplan check in CI
    * - R9
      - The spine strip carries about 1,170 wires at the u_slice1 to
        u_slice2 cut, over 53% of the M4 and M6 tracks of a 60 um strip.
      - minor
      - The descriptor travels as a header beat on the ``cmb_`` chain, and
        the strip is 65 um tall.
-     - Global route overflow and congestion map of the top
+     - Global route overflow of the top (``runs/top-route-first.rst``)
    * - R10
      - Small code blocks miss the keep-pace bound. BG2, Zc 7,
        N = Ncb = 350 and E 176 arrive every 11 cycles, while a slice needs
