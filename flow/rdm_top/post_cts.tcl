@@ -104,4 +104,25 @@ foreach pin [get_pins -filter "lib_pin_name == D" u_axil.s_axil_rdata*/*] {
   }
 }
 
+# Keep a buffer between each data input and its logic
+#
+# Repair moved gates of the hwb_ready path onto the port net itself, which
+# leaves the port with no buffer. Buffer each such input again and keep its
+# net untouched from here on.
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set bare 0
+  foreach pin $loads {
+    if { ![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      set bare 1
+    }
+  }
+  if { $bare } {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name port_buffer -net_name port_buffer
+    puts "Port buffer: [get_full_name $port]"
+  }
+  set_dont_touch $net
+}
+
 source [file join [file dirname [info script]] .. common repair_cts.tcl]
