@@ -20,6 +20,7 @@ PNR_BLOCKS_rdm_top = $(foreach b,rdm_front rdm_slice,$(foreach v,.lef _slow.lib 
 # hook, since laypnr does not read PNR_AIM_PARTS in the flow), and the tree
 # builder's skew bound, which the port registers' 30 ps window needs
 PNR_FLOW_VARS_rdm_top := PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/pnr_top_repair.tcl \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl \
 	CTS_ARGS='-sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 25 \
 	-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}'
 
