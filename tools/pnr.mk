@@ -13,7 +13,7 @@ pnr_results = $(call pnr_dir,$(1))/results/asap7/$(1)/base
 pnr_netlist = $(or $(PNR_NETLIST_$(1)),$(abspath $(BUILD))/$(1)/synth/$(1).v)
 pnr_sdc     = $(or $(PNR_SDC_$(1)),$(abspath $(BUILD))/$(1)/synth/$(1).sdc)
 
-# The top starts again whenever a partition's views are newer than its netlist database
+# The top starts again whenever a partition's views change
 PNR_BLOCKS_rdm_top = $(foreach b,rdm_front rdm_slice,$(foreach v,.lef _slow.lib _typical.lib _fast.lib,$(call pnr_dir,$(b))/views/$(b)$(v)))
 
 # Top only: repair settings kept in the database from global placement on (a
@@ -46,24 +46,19 @@ pnr_def = STAGE_ODB=$(call pnr_results,$(1))/$(2).odb STAGE_DEF=$(call pnr_dir,$
 pnr-floorplan: $(addprefix floorplan-,$(PNR_LEVELS))
 pnr-place: $(addprefix place-,$(PNR_LEVELS))
 
-# Take in a new netlist, and drop every stage built from the old one
+# Take in a new netlist, and drop every stage built from old inputs, judged by content
 define pnr_level
 pnr-netlist-$(1):
 	@mkdir -p $(call pnr_results,$(1))
-	@if ! cmp -s $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v || \
-	    ! cmp -s $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; then \
-	  echo "pnr $(1): new netlist $(call pnr_netlist,$(1))"; \
-	  rm -f $(call pnr_results,$(1))/[1-6]_*; \
-	  cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v; \
-	  cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; \
-	fi
-	@if [ -n "$(PNR_BLOCKS_$(1))" ] && [ -f $(call pnr_results,$(1))/1_synth.odb ] && \
-	    [ -n "$$$$(find $(PNR_BLOCKS_$(1)) -newer $(call pnr_results,$(1))/1_synth.odb)" ]; then \
-	  echo "pnr $(1): new partition views"; \
-	  rm -f $(call pnr_results,$(1))/[1-6]_*; \
-	  cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v; \
-	  cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; \
-	fi
+	@inputs=$$$$(cat $(call pnr_netlist,$(1)) $(call pnr_sdc,$(1)) $(PNR_BLOCKS_$(1)) flow/$(1)/* flow/common/* \
+	    tools/pnr.mk tools/pnr_*.tcl | sha256sum | cut -d' ' -f1); \
+	  if [ "$$$$inputs" != "$$$$(cat $(call pnr_results,$(1))/inputs.sha 2>/dev/null)" ]; then \
+	    echo "pnr $(1): new netlist, constraints, partition views or flow scripts"; \
+	    rm -f $(call pnr_results,$(1))/[1-6]_*; \
+	    cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v; \
+	    cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; \
+	    echo $$$$inputs > $(call pnr_results,$(1))/inputs.sha; \
+	  fi
 
 floorplan-$(1): pnr-netlist-$(1)
 	$(call pnr_make,$(1)) floorplan
