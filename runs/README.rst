@@ -26,9 +26,16 @@ M3/M6 adjustment (trial)        rdm_front    route      +17.5      0         +10
 M3/M6 adjustment (trial)        rdm_slice    route      +3.0       0         +10.2     14       0           partitions-route-overflow.rst
 First whole sign-off            rdm_slice    final      +19.2      0         +3.9 FF   see rec. 0           22,867; signoff-rdm_slice-first.rst
 First whole sign-off            rdm_front    final      +25.6      0         +8.0 FF   1,978    0           23,643; signoff-rdm_front-first.rst
+Release run                     rdm_slice    final      +21.5      0         +8.7      1,824    0           22,867; signoff-release-first.rst
+Release run                     rdm_front    final      +25.6      0         +8.0      1,978    0           23,643; signoff-release-first.rst
+Release run                     rdm_top      final      -19.9      -1,874    +4.7      4        0           194,116; signoff-release-first.rst
 ==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
-later RTL fixes of commit a6b319e. The flow has been taken through clock
-tree and routing at every level for trial only; those runs are not recorded
-here, since no sign-off timing was run on them.
+later RTL fixes of commit a6b319e. The final-stage rows give the sign-off
+command's slacks (setup at SS, hold at the worst corner) where a sign-off run
+was made, and the flow's own figures otherwise. The overflow is the global
+router's total at the end of global routing; the detailed router cleared it
+in every run. The release run's TNS is the sign-off figure summed over the
+240 failing endpoints. Its own records, ``signoff.csv`` and the layout picture
+``rdm_top-routed.png`` come from it.

@@ -1,14 +1,41 @@
 name,figure,value
+rdm_front,bench_llr_in_per_cycle,15.984
+rdm_front,cell_area_um2,7688.97
+rdm_front,core_area_um2,22958
+rdm_front,die_area_um2,23642.7
+rdm_front,excepted_endpoints,0
+rdm_front,exceptions,2
+rdm_front,hold_slack_ns,0.008015
+rdm_front,period_ns,0.7407
+rdm_front,power_mw,127.914
+rdm_front,setup_slack_ns,0.025627
+rdm_front,synth_cells,30854
+rdm_front,timed_endpoints,52522
+rdm_front,wire_length_um,530330
 rdm_slice,bench_llr_in_per_cycle,15.984
-rdm_slice,cell_area_um2,7129.71
+rdm_slice,cell_area_um2,7207.77
 rdm_slice,core_area_um2,22191
 rdm_slice,die_area_um2,22867.4
 rdm_slice,excepted_endpoints,0
 rdm_slice,exceptions,2
-rdm_slice,hold_slack_ns,0.003915
+rdm_slice,hold_slack_ns,0.008727
 rdm_slice,period_ns,0.7407
-rdm_slice,power_mw,122.194
-rdm_slice,setup_slack_ns,0.019242
+rdm_slice,power_mw,122.28
+rdm_slice,setup_slack_ns,0.021529
 rdm_slice,synth_cells,29134
 rdm_slice,timed_endpoints,52940
-rdm_slice,wire_length_um,529776
+rdm_slice,wire_length_um,537010
+rdm_top,bench_llr_in_per_cycle,15.984
+rdm_top,cell_area_um2,7133.99
+rdm_top,core_area_um2,192014
+rdm_top,die_area_um2,194116
+rdm_top,excepted_endpoints,48
+rdm_top,exceptions,6
+rdm_top,hold_slack_ns,0.004733
+rdm_top,multicycles,3
+rdm_top,period_ns,0.7407
+rdm_top,power_mw,640.301
+rdm_top,setup_slack_ns,-0.019897
+rdm_top,synth_cells,26849
+rdm_top,timed_endpoints,57160
+rdm_top,wire_length_um,770107

@@ -36,9 +36,13 @@ Two gaps remained, both measured on the extracted layout at SS:
 of each partition's clock pin until the pin's arrival plus the mean of the view's two clock tree paths
 reaches the top's mean register arrival, and a chain of BUFx4 at the reg_clk root until the register
 file reaches it too. The placement estimate puts the clk tree about 40 ps later and the chain 10 ps
-earlier than the extracted layout does, and the status reads into the register file (two gates) missed
-hold by 20.7 ps at SS with the two trees level, so the chain aims 80 ps short of the estimate. The
-inserted cells are dont-touch.
+earlier than the extracted layout does, and the chain gains less than the clk tree from SS to FF
+(0.58 against 0.62 of its SS delay). With the two trees level at SS, the status reads into the
+register file (two gates) missed hold by 20.7 ps at SS, where the flow's repair left them, and with
+the chain 11 ps early at SS it stood 31 ps early at FF, whose hold padding on the shared clear net
+cost the status counters 47 to 95 ps of setup. The chain now aims 30 ps short of the estimate (meant
+to stand about 20 ps late at SS; the scratch run below measured 47), and three BUFx2 stand in front of each of the 32 read-data registers, whose setup
+has over 200 ps to spare. The inserted cells are dont-touch.
 
 =====================================  ============  ===========  ==========  ===========  ===========
 Run (SS, flow's extraction)            clk mean      reg_clk      partitions  Hold SS      Hold FF
@@ -48,6 +52,7 @@ Placement views                        1,133-1,170   60           not read    no
 Scratch views, reg_clk at estimate     698.3         764.7 (a)    605-655     -23.5 ps     -9.0 ps
 reg_clk aimed 50 ps short              649.2         648.9        592-604     -20.7 ps     +3.4 ps
 Both aligned, chain 80 ps short        652.5         641.6        656-663     +11.2 ps     +3.4 ps
+Chain 30 ps short, read data padded    654.8         701.6        658-666     +8.3 ps      +3.1 ps
 =====================================  ============  ===========  ==========  ===========  ===========
 
 (a) the chain aimed at the estimated clk arrival itself, and the scratch views came from the

@@ -51,7 +51,8 @@ Flow, final settings (17:50)       0.10          60         0 tracks         0
 
 The run before the last left 10 tracks on single gcell edges next to the partitions' pin rows, where
 about 1,000 pins per partition stand two M5 tracks apart. The last run, on the new netlist and
-constraints with the final repair settings, ended global routing with none.
+constraints with the final repair settings, ended global routing with none in its final congestion
+report (1 track after the first pass).
 
 Figures of the last routed top (17:50; flow's extraction, single-corner timing with the functional
 SDC as sign-off reads it):
@@ -72,5 +73,26 @@ The setup misses are all status counters in ``u_status``, whose clear comes from
 reg_clk. Hold repair at FF put its buffers on the shared clear net, so the long paths into the counters
 carry them too. In the run before the new constraints, the partitions' scan ports also missed by up to
 195 ps, and the hwb_ready port into the writeback port's clock gate and two paths from partition
-outputs to far registers by 10 to 47 ps. Sign-off's own extraction, the shift mode, DRC and LVS were
-not judged in this record.
+outputs to far registers by 10 to 47 ps.
+
+Sign-off's logic and timing groups on the 17:50 top (its own extraction, both modes, three corners):
+
+====================  ==========================================================================
+Check                 Result
+====================  ==========================================================================
+slack                 setup -17.2 ps at SS, 7 of 27,973 endpoints (``u_axil.clear_counts`` into the
+                      status counters); hold +5.3 ps
+clocks, sdc,          pass on the layout (the groups report FAIL only for pending rows that no
+constrained, equiv,   longer match a failure)
+rtl, parasitics
+electrical            146 pins over the 320 ps slew limit at SS, all on partition outputs
+                      (``u_front/cmb_data``, ``u_slice*/hwb_data``) and the first top buffer they
+                      drive, worst 0.459 ns at ``u_front/cmb_data[130]``
+structure, crossings  34 unread ``s_axil_wdata`` bits, and 235 crossings (reg_clk to clk, scan ports) without an entry
+                      in the sign-off configuration
+exceptions            the shift mode's case analysis has no reason
+====================  ==========================================================================
+
+A slew margin of 30% in repair did not change the partition outputs: the top's first buffer on each
+of these nets stands too far from the pin for the partition's port driver. The layout, DRC and LVS
+groups were not run.
