@@ -35,7 +35,7 @@ on the routed wires, commits 0030c2d and 4f88198); they were tried with
 | Hold at FF (and SS) | >= 0 ps | slice +8.7, front +8.0, top +4.7 ps | release run, c39a710 |
 | Register clock 675 MHz, scan shift 200 MHz | met | reg_clk paths at the top +138.8 ps at SS; shift met at every level | release run, c39a710 |
 | Flat timing across the levels, between registers | >= 0 ps at SS and FF, both modes | setup +16.1 ps (SS), hold +4.6 ps (FF) | release run, own checks (layouts of cbdadae) |
-| Clock arrival across levels | within 37 ps (5% of the period, the project's own bound) | 36.8 ps SS, 25.7 ps FF | release run, own checks (layouts of cbdadae) |
+| Clock arrival across levels | within 37 ps (5% of the period, the project's own bound) | 36.8 ps SS, 25.7 ps FF; 41.1 ps SS (not met) with the top's later flow | release run, own checks (layouts of cbdadae); CI at a36ce4a |
 | Throughput, workload llr_in_per_cycle | >= 15.84 | 15.984 | release run, c39a710 |
 | Bench runs | all pass | 16 of 16 at the top, 15 at each partition; gate-level runs 24 of 24 at each level | release run, c39a710 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | pass at every level | release run, c39a710 |
