@@ -57,8 +57,23 @@ proc report_slack { stage } {
   }
 }
 
+# List the endpoints whose hold slack lies below a bound, on extracted wires
+proc hold_misses { bound } {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound] {
+    dict set misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $misses
+}
+
 set base [logic_cells]
 report_slack before
+
+# Note the base's hold misses and narrow hold endpoints by this extraction,
+# which sign-off does not share, so that repair mends only what the change
+# makes or deepens
+set ::eco_hold_before [hold_misses 1.0]
+puts "eco: base endpoints under 1 ps of hold by this extraction [dict size $::eco_hold_before]"
 
 # Note the base's filler masters, since placing the change takes the fillers out
 set fillers {}
