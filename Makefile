@@ -40,7 +40,7 @@ early: $(addprefix signoff-early-,$(LEVELS))
 
 # Whole sign-off: every level to GDS, then the ECO revision's slice and top from those
 # layouts, the command at each level of both revisions one at a time, then the project's
-# own checks. It runs outside CI and records the figures in runs/signoff.csv.
+# own checks on each revision. It runs outside CI and records the figures in runs/signoff.csv.
 SIGNOFF_CONFIGS := $(LEVELS) rdm_slice.eco rdm_top.eco
 
 signoff:
@@ -54,6 +54,7 @@ signoff:
 	  signoff run signoff/$$config.toml --record --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) -k flow-gate flat-timing scan-sim xprop xprop-netlist targets SCAN_STAGE=final || status=1; \
+	$(MAKE) -k flow-gate flat-timing scan-sim xprop xprop-netlist targets SCAN_STAGE=final REVISION=eco || status=1; \
 	exit $$status
 
 # Hand-off views of the base and the ECO revision, from layouts already built

@@ -6,7 +6,8 @@ four-state reset run, the flow's stop conditions on each level's final database,
 hierarchy, and the targets that neither the sign-off command nor the floorplan check reads.
 Each check also has a bad input in ``tests/cases/`` and a make target that must refuse it. You run them
 all with ``make -k checks`` (``-k`` keeps going past a failing check), or one at a time with the targets
-in the table below. Outputs go to ``build/checks/``.
+in the table below. Outputs go to ``build/checks/``. The checks run on the base revision unless you
+add ``REVISION=eco`` (see `ECO revision`_).
 
 ============================  ===========================================================  ============
 Target                        What it does                                                 Result
@@ -17,7 +18,8 @@ Target                        What it does                                      
 ``xprop-netlist``             Same, on the synthesized netlists of all three levels        fail
 ``xprop-bad``                 Same as ``xprop``, with the reset of ``dec_sync`` removed    refused
 ``flow-gate-LEVEL``           Stop conditions on the level's final database                pass
-``flow-gate-bad``             Same, on a broken slice database and faulty constraints      refused
+``flow-gate-bad``             Same, on a broken slice database, faulty constraints and a   refused
+                              routing log with violations
 ``flat-timing``               Top and partitions timed flat, both modes, both corners      fail
 ``flat-timing-bad``           Same, with one slice pin left open in the top's netlist      refused
 ``targets``                   Layers, SLVT, utilization, channels, clock across levels,    pass
@@ -350,6 +352,93 @@ The bad input for the settings is ``tests/cases/targets_bad/config.mk``, a copy 
 settings with ``IO_PLACER_V`` on M8, which the check refuses::
 
     FAIL rdm_slice/setting/IO_PLACER_V: M8, range M1 to M6
+
+ECO revision
+------------
+
+The ECO revision is the base front, the ECO 1 slice in all four places and the ECO 2 top. Every
+check runs on it with ``REVISION=eco`` and writes to ``build/checks/eco/``, so the base's results in
+``build/checks/`` stay as they are::
+
+    make -k flow-gate flat-timing scan-sim xprop xprop-netlist targets REVISION=eco
+
+The checks build nothing. You run ``make eco`` first, and a check whose input is missing fails and
+names the file. The inputs of the two revisions are:
+
+==========================  ==================================  ============================================
+Input                       Base                                ECO revision
+==========================  ==================================  ============================================
+Slice and top layouts       ``build/LEVEL/pnr/``                ``build/eco/LEVEL/pnr/``
+Front layout                ``build/rdm_front/pnr/``            the same
+Synthesized netlists        ``build/LEVEL/synth/``              ``build/eco/LEVEL/synth/``, the base front's
+RTL                         ``rtl/``                            ``build/eco/src/rtl/``, the patched copy
+Bench of ``targets``        ``tb/``                             ``build/eco/src/tb/``, with ``RDM_ECO``
+Scan netlist stage          ``placed`` (``SCAN_STAGE``)         ``final``, the only database of an ECO
+Router violations           the flow's ``5_route_drc.rpt``      the routing runs in ``eco.log``
+Starting utilization        each partition's ``floorplan.def``  the base's, which the ECO keeps
+Key in ``signoff/pending``  ``LEVEL``                           ``rdm_slice.eco``, ``rdm_top.eco``
+==========================  ==================================  ============================================
+
+The ECO layout places and routes its change in one session, which writes no router report. The gate
+therefore reads every detailed routing run in that session's log and fails unless each one ended with
+no violation, beside the router's own check of the final database, which it runs in both revisions.
+The gate judges the ECO slice's and top's slack under the names of their sign-off configurations, so
+that a pending row of the base never covers the ECO. The front is the same database in both
+revisions and keeps its rows.
+
+``targets`` runs the ECO's own bench, whose ``small_buffers`` run also drives sums of -128 and below
+and expects them clamped at -127, with the patched RTL. The late write-back patch is applied to a copy
+of that RTL. The other targets need no figure of their own, because the ECO keeps the floorplan, pins
+and clock tree.
+
+The bad inputs run on the base alone, because each check takes the same path in both revisions, and
+with ``REVISION=eco`` their targets refuse to run. The routing log is the one path that only the ECO
+takes, so it has a bad input of its own, ``tests/cases/flow_gate_route_log/route.log``, whose second
+routing run ends with three violations. ``make flow-gate-bad`` gives it to the gate with the base
+slice's sessions::
+
+    FAIL router_drc: routing run 2 of 2 in tests/cases/flow_gate_route_log/route.log left 3 violations
+
+Both revisions were checked one after the other with ``make -k checks SCAN_STAGE=final`` and ``make -k
+checks REVISION=eco``. The base run used the slice of 00:29, the front of 00:51 and the top of 06:45
+(the top with the 1.6 um M9 straps). The ECO run used the ECO slice of 07:18 and the ECO top of 07:24,
+both made on those base layouts, with the same front. Every check passed in both runs, and every bad
+input was refused in the base run:
+
+==============================================  ======================  ======================
+Figure                                          Base                    ECO revision
+==============================================  ======================  ======================
+Gate, slice: setup SS, hold FF (func)           +18.3 ps, +13.4 ps      +12.3 ps, +9.7 ps
+Gate, front: setup SS, hold FF (func)           -3.7 ps (listed),       the same database
+                                                +10.1 ps
+Gate, top: setup SS, hold FF (func)             +1.3 ps, +11.6 ps       +1.3 ps, +11.6 ps
+Router violations, slice and top                0 in each report        0 after each of the
+                                                                        3 routing runs
+Router check of the final databases             0                       0
+Flat timing between registers, setup SS         +0.8 ps                 +0.8 ps
+Flat timing between registers, hold FF          +10.1 ps                +9.7 ps
+Flat timing, port paths, setup SS               +0.8 ps                 +0.1 ps
+Scan chains shifted (slice, front, top)         2, 2, 13 of 2, 2, 13    2, 2, 13 of 2, 2, 13
+Longest chain at the top                        6,383                   6,383
+No control output unknown, RTL and netlists     pass                    pass
+SLVT share, slice and top                       3.3%, 3.3%              3.4%, 3.3%
+Spread of mean ``clk`` arrival, SS and FF       28.3 ps, 23.8 ps        28.3 ps, 23.7 ps
+``a_rmw_write_back`` failures, late write-back  1,052                   1,312
+==============================================  ======================  ======================
+
+The ECO slice keeps 6.0 ps less setup slack than the base slice, on the accumulate loop
+(``u_accum.take_stored`` into ``u_accum.sum_q``), where the symmetric clamp adds gates. Its hold at FF
+drops to +9.7 ps, and the same figure is the flat design's worst hold, from
+``u_slice0/u_align.addend_mask[20]`` to ``u_slice0/u_accum.sum_q[160]``. The ECO top's own timing is
+that of the base top, since the credit compare lies off its worst paths. In the flat design one port
+path comes to within 0.1 ps at SS (``hwb_ready`` to the clock gate of ``u_hwb_port``). Port paths are
+judged by the top's own timing, so that figure is given for information only. The ECO bench's
+``small_buffers`` run is longer than the base's, because it starts with the saturation cases, so the
+late write-back fires more often.
+
+The synthesized netlists of the four-state run were made at 02:09 (ECO slice and top) from the same
+patched copy as the layouts. The checks do not tell whether ``build/eco/src`` is older than the
+checkout's RTL and patches, since only ``make eco-src`` compares them.
 
 What was not run
 ----------------

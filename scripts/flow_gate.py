@@ -10,6 +10,9 @@ import sys
 UNTIMED = ("unconstrained_endpoints", "no_clock", "no_input_delay", "no_output_delay")
 NOTHING = re.compile(r"not found|does nothing|matches nothing", re.I)
 VIOLATION = re.compile(r"^\s*violation type:", re.I)
+ROUTE_START = re.compile(r"Start detail routing")
+ROUTE_COUNT = re.compile(r"Number of violations = (\d+)")
+ROUTE_END = re.compile(r"Complete detail routing")
 
 failures = []
 
@@ -61,6 +64,42 @@ def constraint_warnings(log):
     return found
 
 
+# Violations left by each detailed routing run of a log, None for a run that did not finish
+def routing_runs(path):
+    runs = []
+    count = None
+    running = False
+    for line in open(path):
+        if ROUTE_START.search(line):
+            running, count = True, None
+        elif running and ROUTE_COUNT.search(line):
+            count = int(ROUTE_COUNT.search(line).group(1))
+        elif running and ROUTE_END.search(line):
+            runs.append(count)
+            running = False
+    if running:
+        runs.append(None)
+    return runs
+
+
+# An ECO layout writes no router report, so every routing run in its log must end clean
+def check_route_log(path):
+    if not os.path.exists(path):
+        report(False, "router_drc", f"no routing log {path}")
+        return
+    runs = routing_runs(path)
+    unfinished = [number for number, count in enumerate(runs, 1) if count is None]
+    left = [(number, count) for number, count in enumerate(runs, 1) if count]
+    if not runs:
+        report(False, "router_drc", f"no detailed routing run in {path}")
+    elif unfinished:
+        report(False, "router_drc", f"routing run {unfinished[0]} of {len(runs)} in {path} did not finish")
+    elif left:
+        report(False, "router_drc", f"routing run {left[0][0]} of {len(runs)} in {path} left {left[0][1]} violations")
+    else:
+        report(True, "router_drc", f"{len(runs)} routing runs in {path}, each ended with 0 violations")
+
+
 def listed(path):
     if not os.path.exists(path):
         return None
@@ -72,7 +111,9 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--dir", required=True, help="folder of the gate's sessions")
     parser.add_argument("--modes", default="func shift")
-    parser.add_argument("--drc-report", required=True)
+    router = parser.add_mutually_exclusive_group(required=True)
+    router.add_argument("--drc-report", help="the router's own report")
+    router.add_argument("--route-log", help="the log of an ECO layout's routing runs")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     level = args.level
@@ -125,8 +166,10 @@ def main():
     first = next((line for line in lines if line.startswith("unrouted_net")), "")
     report(unrouted == 0, "unrouted_net", f"{unrouted} signal nets without wires" + (f", first: {first}" if first else ""))
 
-    # Router violations, from its own report and from a check of the final database
-    for path in (args.drc_report, os.path.join(args.dir, "drc.rpt")):
+    # Router violations, from its own report or routing log, and from a check of the final database
+    if args.route_log:
+        check_route_log(args.route_log)
+    for path in ([args.drc_report] if args.drc_report else []) + [os.path.join(args.dir, "drc.rpt")]:
         if not os.path.exists(path):
             report(False, "router_drc", f"no report {path}")
             continue

@@ -27,6 +27,8 @@ PLATFORM_LEF = "/opt/orfs/flow/platforms/asap7/lef"
 
 failures = 0
 config_files = {}
+layouts = {}
+starts = {}
 
 
 def report(ok, name, detail):
@@ -69,11 +71,20 @@ def check_layers(level):
                f"supply straps on M{', M'.join(map(str, stripes))}, at most M{limit}")
 
 
+# Layout folder of a level, and the folder whose floorplan gives its starting utilization
+def layout(level, build):
+    return layouts.get(level, os.path.join(build, level, "pnr"))
+
+
+def start(level, build):
+    return starts.get(level, layout(level, build))
+
+
 # Master sizes and classes from the kit's LEF and the partitions' abstracts
 def lef_masters(build):
     masters = {}
     paths = [os.path.join(PLATFORM_LEF, name) for name in os.listdir(PLATFORM_LEF) if name.endswith(".lef")]
-    paths += [os.path.join(build, block, "pnr", "views", f"{block}.lef") for block in ("rdm_front", "rdm_slice")]
+    paths += [os.path.join(layout(block, build), "views", f"{block}.lef") for block in ("rdm_front", "rdm_slice")]
     for path in paths:
         if not os.path.exists(path):
             continue
@@ -119,7 +130,7 @@ def read_def(path):
 
 def newest_stage(level, build, stages=STAGES):
     for stage in stages:
-        path = os.path.join(build, level, "pnr", f"{stage}.def")
+        path = os.path.join(layout(level, build), f"{stage}.def")
         if os.path.exists(path):
             return stage, path
     return None, None
@@ -139,7 +150,7 @@ def check_slvt(level, build):
         slvt += master.endswith("_ASAP7_75t_SL")
     share = 100.0 * slvt / total if total else 0.0
     report(total > 0 and share <= SLVT_LIMIT, f"{level}/slvt",
-           f"{share:.1f}% SLVT of {total} cells in {stage}.def, limit {SLVT_LIMIT:.0f}%")
+           f"{share:.1f}% SLVT of {total} cells in {path}, limit {SLVT_LIMIT:.0f}%")
 
 
 # Utilization: standard cells other than taps, ties and fill, over the core less the macros
@@ -169,18 +180,18 @@ def check_utilization(level, build, masters):
     wanted = LEVELS[level]["utilization"]
     if wanted is None:
         return
-    path = os.path.join(build, level, "pnr", "floorplan.def")
+    path = os.path.join(start(level, build), "floorplan.def")
     if not os.path.exists(path):
         report(False, f"{level}/utilization/start", f"no {path}")
         return
     share, cells, core, macros = utilization(path, masters)
     report(abs(share - wanted) <= UTILIZATION_TOLERANCE, f"{level}/utilization/start",
-           f"{share:.1f}% in floorplan.def (cells {cells:.0f} um2, core {core:.0f} um2, macros {macros:.0f} um2), "
+           f"{share:.1f}% in {path} (cells {cells:.0f} um2, core {core:.0f} um2, macros {macros:.0f} um2), "
            f"target {wanted:.0f}% within {UTILIZATION_TOLERANCE:.0f}")
     stage, path = newest_stage(level, build)
     if stage:
         share, cells, _, _ = utilization(path, masters)
-        print(f"INFO {level}/utilization/{stage}: {share:.1f}% (cells {cells:.0f} um2)")
+        print(f"INFO {level}/utilization/{stage}: {share:.1f}% in {path} (cells {cells:.0f} um2)")
 
 
 # Channels between the partitions of the top, west to east
@@ -204,7 +215,7 @@ def check_channels(build, masters):
     for (_, east, west_name), (west, _, east_name) in zip(spans, spans[1:]):
         channel = west - east
         report(0.0 <= channel <= CHANNEL_LIMIT, f"rdm_top/channels/{west_name}-{east_name}",
-               f"{channel:.2f} um in {stage}.def, limit {CHANNEL_LIMIT:.0f}")
+               f"{channel:.2f} um in {path}, limit {CHANNEL_LIMIT:.0f}")
 
 
 # Clock arrival at each level's registers, from flat timing
@@ -233,8 +244,8 @@ def check_levels_clock(flat_dir):
 
 
 # Chain lengths of one level, from its scan shift run
-def chain_lengths(build, level):
-    path = os.path.join(build, "checks", "scan", level, "sim", "scan_chains.svh")
+def chain_lengths(checks, level):
+    path = os.path.join(checks, "scan", level, "sim", "scan_chains.svh")
     if not os.path.exists(path):
         return None, path
     match = re.search(r"CHAIN_LENGTH \[CHAINS\] = '\{([^}]*)\}", open(path).read())
@@ -242,9 +253,9 @@ def chain_lengths(build, level):
 
 
 # Hold the top's chains to the partitions' shift length
-def check_chain_lengths(build):
-    top, top_path = chain_lengths(build, "rdm_top")
-    partitions = [chain_lengths(build, level) for level in ("rdm_front", "rdm_slice")]
+def check_chain_lengths(checks):
+    top, top_path = chain_lengths(checks, "rdm_top")
+    partitions = [chain_lengths(checks, level) for level in ("rdm_front", "rdm_slice")]
     missing = [path for lengths, path in [(top, top_path)] + partitions if lengths is None]
     if missing or len(top) <= max(TOP_CHAINS):
         report(False, "scan/chain_length", f"no chain table of every level: {', '.join(missing) or top_path}")
@@ -258,14 +269,14 @@ def check_chain_lengths(build):
 
 
 # Confirm the read-modify-write assertion and its bound in the slice RTL
-def check_rmw_assertion():
-    text = open("rtl/slice/rdm_slice_banks.sv").read()
+def check_rmw_assertion(rtl):
+    text = open(os.path.join(rtl, "slice", "rdm_slice_banks.sv")).read()
     cycles = re.search(r"localparam\s+int\s+RMW_CYCLES\s*=\s*(\d+)\s*;", text)
     asserted = re.search(r"a_rmw_write_back\s*:\s*assert\s+property\s*\((.*?)\);", text, re.S)
     ok = bool(cycles and asserted and "RMW_CYCLES" in asserted.group(1))
     bound = int(cycles.group(1)) if cycles else None
     report(ok and bound <= RMW_LIMIT, "rdm_slice/rmw/assertion",
-           f"a_rmw_write_back checks the write-back {bound} cycles after the read, limit {RMW_LIMIT}")
+           f"a_rmw_write_back in {rtl} checks the write-back {bound} cycles after the read, limit {RMW_LIMIT}")
 
 
 # Judge the bench runs: quiet on the slice as it is, firing on the late write-back
@@ -287,6 +298,10 @@ def check_rmw_runs(good_log, bad_log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--checks", default="build/checks", help="folder of the scan shift runs")
+    parser.add_argument("--rtl", default="rtl", help="RTL folder of the revision")
+    parser.add_argument("--layout", action="append", default=[], help="LEVEL=FOLDER of the level's databases")
+    parser.add_argument("--start", action="append", default=[], help="LEVEL=FOLDER of the floorplan.def that was started from")
     parser.add_argument("--rmw-good-log")
     parser.add_argument("--rmw-log")
     parser.add_argument("--config", action="append", default=[], help="LEVEL=FILE in place of the flow's settings")
@@ -295,6 +310,10 @@ def main():
     for entry in args.config:
         level, path = entry.split("=", 1)
         config_files[level] = os.path.abspath(path)
+    for folders, entries in ((layouts, args.layout), (starts, args.start)):
+        for entry in entries:
+            level, path = entry.split("=", 1)
+            folders[level] = path
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
     masters = lef_masters(args.build)
@@ -304,8 +323,8 @@ def main():
         check_utilization(level, args.build, masters)
     check_channels(args.build, masters)
     check_levels_clock(args.flat)
-    check_chain_lengths(args.build)
-    check_rmw_assertion()
+    check_chain_lengths(args.checks)
+    check_rmw_assertion(args.rtl)
     if args.rmw_log or args.rmw_good_log:
         check_rmw_runs(args.rmw_good_log, args.rmw_log)
 

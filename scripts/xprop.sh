@@ -3,15 +3,28 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# Take the RTL from another tree with -r, such as the ECO revision's patched copy
+source_root=.
+while getopts r: option; do
+  case $option in
+    r) source_root=$OPTARG ;;
+    *) echo "usage: $0 [-r SOURCE_ROOT] OUT [PATCH]" >&2; exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
 out=$1
 patch_file=${2:-}
 mkdir -p "$out"
+if [ ! -d "$source_root/rtl" ]; then
+  echo "xprop: no RTL in $source_root/rtl" >&2
+  exit 1
+fi
 
 # Copy the RTL and apply the patch, so that the checkout stays as it is
-root=.
+root=$source_root
 if [ -n "$patch_file" ]; then
   rm -rf "$out/copy" && mkdir -p "$out/copy"
-  cp -r rtl "$out/copy/rtl"
+  cp -r "$source_root/rtl" "$out/copy/rtl"
   echo "xprop: applying $patch_file to a copy in $out/copy" >&2
   patch -s -d "$out/copy" -p1 < "$patch_file"
   root=$out/copy
@@ -27,4 +40,4 @@ fi
   ls tb/models/*.sv | sort
   echo tb/xprop/rdm_xprop_tb.sv
 } > "$out/files.f"
-echo "xprop: $(wc -l < "$out/files.f") sources listed in $out/files.f" >&2
+echo "xprop: $(wc -l < "$out/files.f") sources from $root/rtl listed in $out/files.f" >&2
