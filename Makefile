@@ -27,14 +27,19 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
 # Sign-off command, quick groups
+#
+# SIGNOFF_JOBS caps the cores of one run, for runs beside a layout (make signoff-early-rdm_top SIGNOFF_JOBS=4).
+SIGNOFF_JOBS ?=
+signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 lock:
 	signoff lock
 
 signoff-design-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+	signoff run signoff/$*.toml --only lock,design,bench $(signoff_jobs) --out $(BUILD)/signoff/$*.bench
 
 signoff-early-%:
-	signoff run signoff/$*.toml --early $(BUILD)/$*/pnr/placed.def --out $(BUILD)/signoff/$*.early
+	signoff run signoff/$*.toml --early $(BUILD)/$*/pnr/placed.def $(signoff_jobs) --out $(BUILD)/signoff/$*.early
 
 early: $(addprefix signoff-early-,$(LEVELS))
 

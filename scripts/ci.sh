@@ -5,35 +5,53 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/ci
 mkdir -p "$LOGS"
-rm -f "$LOGS"/*.status
+rm -f "$LOGS"/*.status "$LOGS"/*.start
 
-# Run one named step in the background, keeping its log and exit status
-step() {
-  local name=$1
-  shift
-  echo "ci: start $name"
-  ( "$@" >"$LOGS/$name.log" 2>&1; echo $? >"$LOGS/$name.status" ) &
-}
+# Cores of each quick sign-off run, beside the layouts at their own 4 threads
+SIGNOFF_JOBS=3
 
-# Wait for named steps and report each
-finish() {
+# Wait until the named steps have ended, whatever their verdict
+wait_for() {
+  local name
   for name in "$@"; do
     while [ ! -f "$LOGS/$name.status" ]; do
       sleep 5
     done
-    if [ "$(cat "$LOGS/$name.status")" = 0 ]; then
-      echo "ci: PASS $name"
-    else
-      echo "ci: FAIL $name (last lines of $LOGS/$name.log)"
-      tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
-    fi
   done
+}
+
+# Run one named step in the background once the steps named before -- have ended
+#
+# A step runs even when a step that it waits for failed, so that every check
+# still reports; one whose inputs are missing then fails on its own.
+step() {
+  local name=$1
+  local waits=()
+  shift
+  while [ "$1" != "--" ]; do
+    waits+=("$1")
+    shift
+  done
+  shift
+  (
+    wait_for "${waits[@]}"
+    date +%s >"$LOGS/$name.start"
+    echo "ci: start $name ($(date +%T))"
+    "$@" >"$LOGS/$name.log" 2>&1
+    echo $? >"$LOGS/$name.status.new"
+    mv "$LOGS/$name.status.new" "$LOGS/$name.status"
+    if [ "$(cat "$LOGS/$name.status")" = 0 ]; then
+      echo "ci: PASS $name ($(date +%T))"
+    else
+      echo "ci: FAIL $name ($(date +%T))"
+    fi
+  ) &
 }
 
 # Sign-off verdict of one quick run: exit 0 for PASS, OPEN or PARTIAL
 signoff_quick() {
   local level=$1 groups=$2
-  signoff run "signoff/$level.toml" --only "$groups" --out "build/signoff/$level.ci"
+  signoff run "signoff/$level.toml" --only "$groups" -j "$SIGNOFF_JOBS" --out "build/signoff/$level.ci"
 }
 
 # Run one of the project's own checks; a miss passes only while signoff/pending lists its key
@@ -51,54 +69,80 @@ own_check() {
   return 1
 }
 
-# Flow of one partition: synthesis to GDS, checks, equivalence of the routed netlist
-flow_partition() {
-  local level=$1
-  make synth-$level final-$level \
-    && make check-floorplan-$level \
-    && make signoff-early-$level \
-    && make equivalence-$level EQ_NETLIST=build/$level/pnr/final.v EQ_STAGE=final
+# Check one level: the floorplan check and --early (on the given cores) on the
+# placed design beside the later stages, which leave its files alone
+# (-o place-LEVEL), then equivalence of the routed netlist
+level_checks() {
+  local level=$1 early_jobs=$2
+  step floorplan_$level place_$level -- make check-floorplan-$level
+  step early_$level place_$level -- make signoff-early-$level SIGNOFF_JOBS=$early_jobs
+  step equivalence_$level layout_$level -- \
+    make equivalence-$level EQ_NETLIST=build/$level/pnr/final.v EQ_STAGE=final
 }
 
-# Flow of the top, once the partitions' routed views exist
-flow_top() {
-  make synth-rdm_top \
-    && make abstract-rdm_front abstract-rdm_slice \
-    && make final-rdm_top \
-    && make check-floorplan-rdm_top \
-    && make signoff-early-rdm_top \
-    && make equivalence-rdm_top EQ_NETLIST=build/rdm_top/pnr/final.v EQ_STAGE=final
-}
+# Quick sign-off runs and the checks that need no layout
+step lock -- signoff lock
+for level in rdm_top rdm_front rdm_slice; do
+  step bench_${level#rdm_} -- signoff_quick $level lock,design,bench,mutants,coverage
+done
+step floorplan_bad -- make check-floorplan-bad
+step xprop -- make xprop xprop-bad
 
-step lock signoff lock
-step bench_top signoff_quick rdm_top lock,design,bench,mutants,coverage
-step flow_rdm_slice flow_partition rdm_slice
-step flow_rdm_front flow_partition rdm_front
-finish lock bench_top flow_rdm_slice flow_rdm_front
+# Partitions: synthesis to placement, then the later stages to GDS and the
+# abstract in the same level's own make call, so that the top starts from them
+for level in rdm_slice rdm_front; do
+  step place_$level -- make synth-$level place-$level
+  step layout_$level place_$level -- make -o place-$level abstract-$level
+  level_checks $level 2
+done
 
-step bench_front signoff_quick rdm_front lock,design,bench,mutants,coverage
-step bench_slice signoff_quick rdm_slice lock,design,bench,mutants,coverage
-step flow_rdm_top flow_top
-step eco_rdm_slice make eco-equivalence-rdm_slice eco-abstract-rdm_slice
-step floorplan_bad make check-floorplan-bad
-step xprop make xprop xprop-bad
-finish bench_front bench_slice flow_rdm_top eco_rdm_slice floorplan_bad xprop
+# Top: synthesis at once, layout as soon as both partitions' views exist
+step synth_rdm_top -- make synth-rdm_top
+step place_rdm_top synth_rdm_top layout_rdm_slice layout_rdm_front -- make place-rdm_top
+step layout_rdm_top place_rdm_top -- make -o place-rdm_top final-rdm_top
+level_checks rdm_top 4
 
-# ECO revision of the top, on the routed base top and the changed slice, beside the own checks
-step eco_rdm_top make eco-equivalence-rdm_top
+# ECO revision: the slice on the routed base slice (the ECO top's synthesis with it),
+# then the top on the routed base top and the changed slice
+step eco_rdm_slice layout_rdm_slice -- make eco-synth eco-equivalence-rdm_slice eco-abstract-rdm_slice
+step eco_rdm_top eco_rdm_slice layout_rdm_top -- make eco-equivalence-rdm_top
 
-# Own checks on the final databases, one after another since flat timing reads the gate's netlists
-# and parasitics, and the targets read flat timing's clock tables
-step flow_gate make -k flow-gate flow-gate-bad
-step scan_sim make scan-sim scan-sim-bad SCAN_STAGE=final
-finish flow_gate scan_sim
+# Flow gate and scan shift of each level as soon as its final database exists
+step gate_rdm_slice layout_rdm_slice -- make -k flow-gate-rdm_slice flow-gate-bad
+step gate_rdm_front layout_rdm_front -- make flow-gate-rdm_front
+step gate_rdm_top layout_rdm_top -- make flow-gate-rdm_top
+step scan_rdm_slice layout_rdm_slice -- make scan-sim-rdm_slice scan-sim-bad SCAN_STAGE=final
+step scan_rdm_front layout_rdm_front -- make scan-sim-rdm_front SCAN_STAGE=final
+step scan_rdm_top layout_rdm_top scan_rdm_slice scan_rdm_front -- \
+  make -o scan-netlist-rdm_slice -o scan-netlist-rdm_front scan-sim-rdm_top SCAN_STAGE=final
 
-step flat_timing own_check flat_timing flat-timing
-finish flat_timing
+# Flat timing on the gate's netlists and parasitics, which it reads as the gate
+# left them (-o) rather than writing them again; the targets then read flat
+# timing's clock tables and the scan chains
+GATE_DONE="-o gate-sessions-rdm_slice -o gate-sessions-rdm_front -o gate-sessions-rdm_top"
+step flat_timing gate_rdm_slice gate_rdm_front gate_rdm_top -- own_check flat_timing $GATE_DONE flat-timing
+step targets flat_timing scan_rdm_top -- own_check targets targets
+step checks_bad flat_timing scan_rdm_top -- make -k $GATE_DONE flat-timing-bad targets-bad
 
-step targets own_check targets targets
-step checks_bad make -k flat-timing-bad targets-bad
-finish targets checks_bad eco_rdm_top
+wait
+
+# Report each step's times in the order the steps started, then the last lines of each failure
+echo "ci: step                    start     end        min:s  verdict"
+for start in "$LOGS"/*.start; do
+  name=$(basename "$start" .start)
+  began=$(cat "$start")
+  ended=$(date -r "$LOGS/$name.status" +%s)
+  printf 'ci: %-22s  %s  %s  %4d:%02d  %s\n' "$name" "$(date -d "@$began" +%T)" "$(date -d "@$ended" +%T)" \
+    $(((ended - began) / 60)) $(((ended - began) % 60)) "$([ "$(cat "$LOGS/$name.status")" = 0 ] && echo PASS || echo FAIL)"
+done | sort -b -k3,3
+
+for status in "$LOGS"/*.status; do
+  name=$(basename "$status" .status)
+  if [ "$(cat "$status")" != 0 ]; then
+    echo "ci: FAIL $name (last lines of $LOGS/$name.log)"
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+done
 
 passed=$(grep -lx 0 "$LOGS"/*.status | wc -l)
 total=$(ls "$LOGS"/*.status | wc -l)
