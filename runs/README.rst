@@ -36,6 +36,8 @@ New grid, trunk, new parts      rdm_top      final      -0.3       -0.3      +11
 Routed setup margin 5 ps        rdm_top      final      +0.4       0         +11.3     n.r.     n.f.        194,116; signoff-closure.rst
 ECO 1, saturation               rdm_slice    eco        +12.5      0         +9.7 FF   0        0           eco-slice-saturation.rst (flow)
 ECO 2, whole-block credit       rdm_top      eco        +12.6      0         +1.0 FF   0        0           eco-top-block-credit.rst (flow)
+Banks moved, gates split        rdm_front    route      +22.1      0         +10.6     551      not run     23,686; partitions-overflow.rst
+Gates split, x12 clock leaves   rdm_slice    final      +31.4      0         +11.3 FF  796      0           22,867; partitions-clock-insertion.rst
 ==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
