@@ -69,7 +69,9 @@ VIEWS_DIR    := $(abspath $(BUILD))/views
 VIEWS_LEVELS := rdm_slice rdm_front rdm_top
 
 views_layout   = $(or $(VIEWS_LAYOUT_$(1)_$(2)),$(abspath $(BUILD))/$(if $(filter eco,$(1)),eco/)$(2)/pnr)
-views_results  = $(call views_layout,$(1),$(2))/results/asap7/$(2)/base
+views_variant  = $(if $(and $(filter eco,$(1)),$(filter rdm_slice rdm_top,$(2))),eco,base)
+views_results  = $(call views_layout,$(1),$(2))/results/asap7/$(2)/$(call views_variant,$(1),$(2))
+views_stamp    = $(if $(filter eco,$(call views_variant,$(1),$(2))),$(abspath $(BUILD))/eco/stamps/layout-$(2).sha,$(call views_results,$(1),$(2))/inputs.sha)
 views_blocks   = $(foreach block,rdm_front rdm_slice,$(call views_layout,$(1),$(block))/views/$(block)_CORNER.lib)
 views_corners  = $(foreach corner,slow typical fast,$(subst CORNER,$(corner),$(1)))
 views_relative = $(patsubst $(CURDIR)/%,%,$(1))
@@ -79,11 +81,11 @@ views_files    = $(addprefix $(1),.gds .v .spef .lef .func.sdc .shift.sdc .pins)
 VIEWS_LAYOUT_eco_rdm_front = $(abspath $(BUILD))/rdm_front/pnr
 
 views_inputs = $(addprefix $(call views_layout,$(1),$(2))/,final.odb final.gds final.v) \
-	$(addprefix $(call views_results,$(1),$(2))/,6_final.spef inputs.sha) \
+	$(call views_results,$(1),$(2))/6_final.spef $(call views_stamp,$(1),$(2)) \
 	$(if $(filter rdm_top,$(2)),$(call views_corners,$(call views_blocks,$(1))), \
 	  $(addprefix $(call views_layout,$(1),$(2))/views/,$(2).lef $(call views_corners,$(2)_CORNER.lib)))
 
-views_copies = final.gds:$(2).gds final.v:$(2).v results/asap7/$(2)/base/6_final.spef:$(2).spef \
+views_copies = final.gds:$(2).gds final.v:$(2).v results/asap7/$(2)/$(call views_variant,$(1),$(2))/6_final.spef:$(2).spef \
 	$(if $(filter rdm_top,$(2)),,views/$(2).lef:$(2).lef $(foreach file,$(call views_corners,$(2)_CORNER.lib),views/$(file):$(file)))
 
 define views_level
@@ -114,7 +116,7 @@ views-$(1)-$(2):
 	  echo "# Hand-off views of $(2), $(1) revision"; \
 	  echo "checkout  $$$$(git -C $(CURDIR) describe --always --dirty), commit $$$$(git -C $(CURDIR) rev-parse HEAD)"; \
 	  echo "layout    $(call views_relative,$(call views_layout,$(1),$(2))), final.odb of $$$$(date -u -r $(call views_layout,$(1),$(2))/final.odb '+%Y-%m-%d %H:%M UTC')"; \
-	  echo "inputs    $$$$(cat $(call views_results,$(1),$(2))/inputs.sha), as the layout run recorded them"; \
+	  echo "inputs    $$$$(cat $(call views_stamp,$(1),$(2))), as the layout run recorded them"; \
 	  echo "written   $$$$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "# The layout run made the files copied from its folder, and this checkout wrote the others from that layout."; \
 	  echo "# $(2).spef holds the parasitics of the platform's one extraction model, for the slow, typical and fast corners alike."; \
