@@ -2,93 +2,84 @@ ECO 1: symmetric saturation in the slice
 ========================================
 
 The slice's sum stage now clamps each combined LLR to -127 to +127 instead
-of -128 to +127. The change was made as a script on the base's routed slice
-(``make eco-abstract-rdm_slice``, base slice of commit f420360's flow,
-RTL patch ``eco/slice_symmetric_saturation.patch``), and the four slices of
-the ECO revision's top take its views and GDS. The whole stage, from the
-patched copy to the three timing views, took about 2 minutes at 4 threads.
+of -128 to +127. The change is made as a script on the closure base's routed
+slice (``make eco-abstract-rdm_slice``, RTL patch
+``eco/slice_symmetric_saturation.patch``, ECO scripts of commit 9747727), and
+the four slices of the ECO revision's top take its views and GDS. The whole
+stage, from the patched copy to the three timing views, takes about 3 minutes
+at 4 threads.
 
 What the script did
 -------------------
 
-The patched RTL was synthesized with the base's own script (29,433 cells
-against the base's 29,150). The scan flops of the base database, their
-masters and their chain order were written out, and the new netlist was
-given the same scan flops and chains, so that it differs from the database
-in function only. The place and route tool then took in that netlist on the
-routed database: it kept every cell whose signal it could prove equal and
-brought in the rest::
+The patched RTL was synthesized with the base's own script. The scan flops
+of the base database, their masters and their chain order were written out,
+and the new netlist was given the same scan flops and chains, so that it
+differs from the database in function only. The place and route tool then
+took in that netlist on the routed database: it kept every cell whose signal
+it could prove equal and brought in the rest::
 
     [INFO ECO-0020] Of 51294 inputs of registers, blocks and output ports 32 get another signal.
-                    209 gates of the new netlist come, 0 signals are mended by a few gates, 0 inputs
-                    of gates move. The solver proved 1704 nets equal and gave up on 0.
-    [INFO ECO-0023] Of 78793 cells 68 go and 287 come; 0 pins of cells that stay change nets
+                    204 gates of the new netlist come, 0 signals are mended by a few gates, 0 inputs
+                    of gates move. The solver proved 1708 nets equal and gave up on 0.
+    [INFO ECO-0023] Of 81550 cells 76 go and 284 come; 0 pins of cells that stay change nets
 
 The 32 inputs are bit 0 of ``u_accum.sum_q`` in each lane, the only bit
-that differs between -128 (``0x80``) and -127 (``0x81``). Of the 287 new
-cells, 75 are inverters that give the new gates the polarity of signals
-that the database already has. No flop was added, so the clock tree and
-the scan chains are untouched. Every base cell was held in place while the
-new cells were placed into the free sites that the base placement left
-beside the sum stage (all 287 lie among the sum stage's cells), and only
-the changed nets were routed again, with no router violation.
+that differs between -128 (``0x80``) and -127 (``0x81``). No flop was added,
+so the clock tree and the scan chains are untouched. Every base cell was held
+in place while the new cells were placed into the free sites that the base
+placement left beside the sum stage (every new cell lies within 0.54 um of a
+sum stage cell), and only the changed nets were routed again, with no router
+violation and no overflow.
 
 Cause and repair of the setup miss
 ----------------------------------
 
-After routing, setup at SS missed by 83.0 ps on 38 endpoints, all of them
-bit 0 of a lane. The new compare hangs behind the adder's last sum bit with
-four more gates, two of them polarity inverters, on the one-cycle loop that
-closes the accumulation::
-
-    _40127_/SN (FAx1_ASAP7_75t_SL)        937.3
-    eco14212/Y (INVx1_ASAP7_75t_R)        978.5
-    _40333__eco14214/Y (AO32x1_ASAP7_75t_SL)  1015.3
-    eco14140/Y (INVx1_ASAP7_75t_R)        1032.8
-    _40335__eco14141/Y (OA33x2_ASAP7_75t_R)   1070.3
-    u_accum.sum_q[24]$_DFF_P_/D           1070.4   slack -83.0
-
-Repair on the extracted wires, aimed at the flow's 10 ps setup margin and
-with hold repaired only where it fails, swapped the threshold voltage of
-the adder's carry cells and of the new gates and swapped pins, and met
-setup in two rounds (+11.7 ps by the flow's extraction). It added 2 cells,
-resized 33 and moved 2.
+After routing, setup at SS missed by 67.3 ps on 37 endpoints, bit 0 of the
+lanes. The new compare hangs behind the adder's carry chain on the one-cycle
+loop that closes the accumulation. Repair on the extracted wires, aimed at
+the flow's 10 ps setup margin, swapped the threshold voltage of the adder's
+carry cells and of the new gates and met setup in two rounds (+12.5 ps by
+the flow's extraction). It added one cell, resized 40 and moved one. No hold
+endpoint was made or deepened by the change, so hold was not repaired.
 
 Results
 -------
 
-The sign-off figures come from ``signoff run signoff/rdm_slice.eco.toml
---only frozen,placement,slack,power,ir,goals`` (build/signoff/rdm_slice.eco.figures)
-and, for the base, ``signoff run signoff/rdm_slice.toml --only slack,power,ir``
-on the same base layout (build/signoff/rdm_slice.base.figures)::
+The ECO slice's whole sign-off run (``signoff run signoff/rdm_slice.eco.toml
+--record``, 2026-12-24 09:16, build/signoff/rdm_slice.eco) ended::
 
-    PASS  placement    4 of 4 items passed, 26 s
-    PASS  frozen       5 of 5 items passed, 121 s
-    PASS  slack        36 of 36 items passed, 194 s
-    PASS  power        3 of 3 items passed, 620 s
-    PASS  ir           2 of 2 items passed, 751 s
+    PASS  frozen       5 of 5 items passed, 319 s
+    PASS  drc          3 of 3 items passed, 1357 s
+    PASS  ir           2 of 2 items passed, 1504 s
     PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS rdm_slice.eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The base column is the closure base slice's whole run.
 
 ==============================  ===========  ===========  ==============
-Figure                          Base         ECO          Goal or limit
+Figure (sign-off)               Base         ECO          Goal or limit
 ==============================  ===========  ===========  ==============
-Cells added                     -            289          
-Cells moved                     -            2            
-Added plus moved                -            291          <= 400
-Cells resized                   -            33           
-Cells removed                   -            68           
-Setup, SS (sign-off)            +21.5 ps     +16.9 ps     >= 0
-Hold, FF (sign-off)             +8.7 ps      +8.7 ps      >= 0
-Setup, SS (flow's extraction)   +14.3 ps     +11.7 ps     
-Static IR drop                  0.26%        0.26%        <= 0.75%
-Power, workload                 122.3 mW     122.3 mW     
+Cells added                     -            285
+Cells moved                     -            1
+Added plus moved                -            286          <= 400
+Cells resized                   -            40
+Cells removed                   -            76
+Setup, SS                       +22.0 ps     +18.7 ps     >= 0
+Hold, FF                        +13.2 ps     +8.5 ps      >= 0
+Static IR drop                  0.24%        0.24%        <= 0.75%
+Power, workload                 122.6 mW     122.6 mW
+Throughput, llr_in_per_cycle    15.984       15.984       >= 15.84
+Mutants caught                  29 of 30     29 of 30     85%
 Die area                        22,867 um2   22,867 um2   unchanged
 ==============================  ===========  ===========  ==============
 
 The frozen check found ports, pin shapes, pin order, outline and the clock
-tree unchanged from the base's routed DEF. The abstract is equal to the
-base's, line for line. The changed netlist is proved equal to the patched
-RTL (``make eco-equivalence-rdm_slice``, verdict EQUIVALENT, under a minute).
+tree unchanged from the base's routed DEF. The changed netlist is proved
+equal to the patched RTL (``make eco-equivalence-rdm_slice``, verdict
+EQUIVALENT). Hold at FF fell by 4.7 ps, on a path from the realigner's
+addend mask into the sum register, which the new gates lengthen on the
+short side too.
 
 Failed or unchecked
 -------------------
@@ -96,8 +87,4 @@ Failed or unchecked
 The fillers are all taken out while the new cells are placed and put back
 afterwards, so their names change; the frozen check does not count fill.
 Paths through the SRAM rest on its typical-only timing view, so those
-slacks are estimates. A further partial run (``--only routing,antenna,electrical``,
-build/signoff/rdm_slice.eco.layout) passed routing (6 of 6) and electrical
-(13 of 13); antenna is not applicable on this kit. DRC, LVS, the gate-level
-runs, coverage, mutants and the other groups of this layout were not run;
-they come with the whole sign-off of the ECO revision.
+slacks are estimates. Antenna is not applicable on this kit.

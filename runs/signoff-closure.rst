@@ -16,6 +16,7 @@ Level      Layout commit    Verdict                                   Started
 rdm_slice  19782ad          SIGNOFF PASS, 27 passed                   00:33
 rdm_front  464c51e          SIGNOFF PASS, 27 passed                   01:01
 rdm_top    5d835a2          SIGNOFF FAIL, 28 passed, drc failed      01:59
+rdm_top    6d42580          SIGNOFF PASS, 29 passed                   06:46
 =========  ===============  ========================================  ===============
 
 These runs are not one ``make signoff`` from a clean checkout. The levels
@@ -69,5 +70,34 @@ between the rails (``top-power-grid.rst``). A top built with it passed the
 grid, macros, routing, power and IR checks (0.66% on each rail), but has not
 been through DRC or a whole run.
 
-Not done: one ``make signoff`` from a clean checkout, and the ECO revision's
-whole runs.
+The top was then built again by ``make final-rdm_top`` with the 1.6 um
+straps (the partitions' layouts unchanged, their files equal by checksum to
+those of their whole runs), its bump feed points written again by ``make
+bumps-rdm_top`` (commit 6d42580), and signed off whole::
+
+    PASS  ir           2 of 2 items passed, 3637 s
+    PASS  lvs          7 of 7 items passed, 4029 s
+    PASS  drc          3 of 3 items passed, 7965 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS rdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC ran on 392 of the die's 1,960 windows of 10 um, as the command samples a
+die of this size, with no marker outside the rules that stock blocks break
+too. Setup (+0.4 ps), hold (+11.3 ps) and power (641 mW) equal the earlier
+top's, since only the supply straps changed. IR drop is 0.66% on VDD and
+0.67% on VSS, both at u_front about 100 um north of the spine.
+
+=============================  ===================  ===================  ===================
+Figure (sign-off)              rdm_slice            rdm_front            rdm_top (6d42580)
+=============================  ===================  ===================  ===================
+Setup, SS                      +22.0 ps             +8.5 ps              +0.4 ps
+Hold, worst corner             +13.2 ps             +6.5 ps              +11.3 ps
+IR drop, worst rail            0.24%                0.28%                0.67%
+DRC                            clean                clean                clean
+=============================  ===================  ===================  ===================
+
+The own checks pass on the base with this top (``make -k checks
+SCAN_STAGE=final``, ``runs/checks.rst``). Still not done: one ``make
+signoff`` from a clean checkout. The base's levels were signed off one at a
+time from one build folder, each on layouts that ``make`` built from
+committed files.

@@ -25,17 +25,31 @@ rdm_slice,setup_slack_ns,0.021994
 rdm_slice,synth_cells,29132
 rdm_slice,timed_endpoints,52940
 rdm_slice,wire_length_um,510986
+rdm_slice.eco,bench_llr_in_per_cycle,15.984
+rdm_slice.eco,cell_area_um2,7534.33
+rdm_slice.eco,core_area_um2,22191
+rdm_slice.eco,die_area_um2,22867.4
+rdm_slice.eco,eco_instances,286
+rdm_slice.eco,excepted_endpoints,0
+rdm_slice.eco,exceptions,2
+rdm_slice.eco,hold_slack_ns,0.008545
+rdm_slice.eco,period_ns,0.7407
+rdm_slice.eco,power_mw,122.645
+rdm_slice.eco,setup_slack_ns,0.018718
+rdm_slice.eco,synth_cells,29404
+rdm_slice.eco,timed_endpoints,52940
+rdm_slice.eco,wire_length_um,512534
 rdm_top,bench_llr_in_per_cycle,15.984
 rdm_top,cell_area_um2,7249.56
 rdm_top,core_area_um2,192014
 rdm_top,die_area_um2,194116
 rdm_top,excepted_endpoints,52
 rdm_top,exceptions,6
-rdm_top,hold_slack_ns,0.011268
+rdm_top,hold_slack_ns,0.011265
 rdm_top,multicycles,3
 rdm_top,period_ns,0.7407
 rdm_top,power_mw,641.023
 rdm_top,setup_slack_ns,0.000396
 rdm_top,synth_cells,26848
 rdm_top,timed_endpoints,57162
-rdm_top,wire_length_um,776774
+rdm_top,wire_length_um,776773
