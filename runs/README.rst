@@ -34,8 +34,9 @@ Port buffers at pins, LVT ICG   rdm_slice    final      +22.0      0         +13
 Port buffers at pins            rdm_front    final      +8.5       0         +6.5      1,667    0           23,686; partitions-output-load.rst
 New grid, trunk, new parts      rdm_top      final      -0.3       -0.3      +11.3     n.r.     0           signoff-closure.rst (stopped)
 Routed setup margin 5 ps        rdm_top      final      +0.4       0         +11.3     n.r.     n.f.        194,116; signoff-closure.rst
-ECO 1, saturation               rdm_slice    eco        +12.5      0         +9.7 FF   0        0           eco-slice-saturation.rst (flow)
-ECO 2, whole-block credit       rdm_top      eco        +12.6      0         +1.0 FF   0        0           eco-top-block-credit.rst (flow)
+1.6 um M9 straps                rdm_top      final      +0.4       0         +11.3     n.r.     0           194,116; signoff-closure.rst
+ECO 1, saturation               rdm_slice    eco        +18.7      0         +8.5 FF   0        0           22,867; eco-slice-saturation.rst
+ECO 2, whole-block credit       rdm_top      eco        +0.3      0         +11.3 FF  0        0           194,116; eco-top-block-credit.rst
 Banks moved, gates split        rdm_front    route      +22.1      0         +10.6     551      not run     23,686; partitions-overflow.rst
 Gates split, x12 clock leaves   rdm_slice    final      +31.4      0         +11.3 FF  796      0           22,867; partitions-clock-insertion.rst
 ==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
@@ -48,6 +49,6 @@ router's total at the end of global routing; the detailed router cleared it
 in every run. The release run's TNS is the sign-off figure summed over the
 240 failing endpoints. The closure rows of 2026-12-24 give whole sign-off
 runs for the partitions and the last top, and ``--only slack,electrical``
-runs otherwise; the ECO rows give the ECO stage's own figures after its
-repair, on the closure layouts. ``signoff.csv`` and the layout picture
+runs otherwise; the ECO rows give the ECO revision's whole runs, on the
+closure layouts. ``signoff.csv`` and the layout picture
 ``rdm_top-routed.png`` now come from the closure runs.

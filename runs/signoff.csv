@@ -53,3 +53,18 @@ rdm_top,setup_slack_ns,0.000396
 rdm_top,synth_cells,26848
 rdm_top,timed_endpoints,57162
 rdm_top,wire_length_um,776773
+rdm_top.eco,bench_llr_in_per_cycle,15.984
+rdm_top.eco,cell_area_um2,7251.47
+rdm_top.eco,core_area_um2,192014
+rdm_top.eco,die_area_um2,194116
+rdm_top.eco,eco_instances,34
+rdm_top.eco,excepted_endpoints,52
+rdm_top.eco,exceptions,6
+rdm_top.eco,hold_slack_ns,0.011265
+rdm_top.eco,multicycles,3
+rdm_top.eco,period_ns,0.7407
+rdm_top.eco,power_mw,641.096
+rdm_top.eco,setup_slack_ns,0.000274
+rdm_top.eco,synth_cells,26906
+rdm_top.eco,timed_endpoints,57162
+rdm_top.eco,wire_length_um,777755

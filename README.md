@@ -10,80 +10,91 @@ copies of the combining slice `rdm_slice`, with 80 fakeram_256x64 SRAMs.
 
 <img src="runs/rdm_top-routed.png" width="640" alt="Routed top level: u_front and u_slice0 to u_slice3 above the spine strip along the south edge">
 
-The design is **not yet signed off**. The slice and the front give SIGNOFF
-PASS in whole runs of the sign-off command, made one after another on
-layouts built by `make` at 4 layout threads on 2026-12-24 (layouts of
-commits 19782ad and 464c51e). The top's whole run (layout of commit 5d835a2) ended SIGNOFF FAIL with 28
-checks passed and one failed: DRC found 40 places where the 7 um M9 straps
-over the partitions break the deck's 2 um maximum width (M9.W.5), which the
-technology LEF does not state, so neither the grid generator nor the router
-saw it. The grid now lays 1.6 um M9 straps; a top built with it passed the
-grid, routing, power and IR checks (0.66% on each rail) but has had no DRC or
-whole run yet, and the row stands in `signoff/pending`. The project's own checks pass on
-all three layouts.
-These runs were not one `make signoff` from a clean checkout: the levels were
-built and signed off stage by stage in one build folder while the flow was
-being changed, so the release run that signs the design off is still owed
-(`runs/signoff-closure.rst`). The ECO revision (symmetric saturation in the
-slice, drain start on whole-block credit at the top) is built by `make eco`
-and proved equivalent to its patched RTL, but has no whole sign-off run yet,
-and its top change now adds 962 cells in repair against the 400 allowed
-(`runs/eco-top-block-credit.rst`). The RTL was frozen at commit 4cbb252, with
-one change after freeze (`runs/rtl-front-desc-error.rst`), and the die outline
-is 696.654 x 278.64 um (2.5:1), derived in the design specification (section
-Floorplan).
+Every level of both revisions gives SIGNOFF PASS in a whole run of the
+sign-off command, made one at a time on 2026-12-24 on layouts that `make`
+built from committed files at 4 layout threads: the base slice, front and top
+(layouts of commits 19782ad, 464c51e and 6d42580), and the ECO revision's
+slice and top (ECO stage of commit 9747727 on those layouts). The project's
+own checks pass on both revisions. These runs were not one `make signoff`
+from a clean checkout, which the release still owes (see Release 1.0). The
+RTL was frozen at commit 4cbb252, with one change after freeze
+(`runs/rtl-front-desc-error.rst`), and the die outline is 696.654 x 278.64 um
+(2.5:1), derived in the design specification (section Floorplan).
 
 ## Targets and measured results
 
-"Closure runs" are the whole sign-off runs of 2026-12-24: the slice at 00:33
-and the front at 01:01 (layouts of commits 19782ad and 464c51e, the
-partitions' final flow), the top at 01:59 (layout of commit 5d835a2).
-"Own checks" are `make flow-gate flat-timing scan-sim xprop xprop-netlist
-targets` on the same layouts. "Est." marks a figure that rests on the SRAM's
+"Closure runs" are the whole sign-off runs of 2026-12-24: the base slice at
+00:33 and front at 01:01, the base top at 06:46, the ECO slice at 09:16 and
+the ECO top at 10:21 (`runs/signoff-closure.rst`, `runs/eco-slice-saturation.rst`,
+`runs/eco-top-block-credit.rst`). "Own checks" are `make -k checks
+SCAN_STAGE=final` and `make -k checks REVISION=eco` on the same layouts
+(`runs/checks.rst`). "Est." marks a figure that rests on the SRAM's
 typical-only timing view.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, front PASS, top FAIL, 28 passed, DRC failed (M9.W.5, 40 places) | closure runs |
-| Core clock, setup at SS with 5% OCV, routed and extracted | >= 0 ps | slice +22.0, front +8.5 ps (est.), top +0.4 ps | closure runs |
-| Hold at FF (and SS) | >= 0 ps | slice +13.2, front +6.5, top +11.3 ps | closure runs |
-| Flat timing across the levels, between registers | >= 0 ps at SS and FF, both modes | setup +0.8 ps (SS), hold +10.1 ps (FF) | own checks |
-| Clock arrival across levels | within 37 ps (5% of the period, the project's own bound) | 28.3 ps SS, 23.8 ps FF | own checks |
-| Scan chains, shift at 5 ns | every chain shifts | every chain of every level, routed netlists (13 chains at the top, longest 6,383 flops) | own checks |
-| No control output unknown after reset | none | none, RTL and netlists | own checks |
-| Throughput, workload llr_in_per_cycle | >= 15.84 | 15.984 | closure runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 29/30, 20/20; front 28/30, 19/20; top 29/30, 18/20 | sign-off mutants check, closure runs and `--only mutants` at 110b019 |
-| Coverage, lines and branches | >= 90% | slice 99.5% / 99.5%, front 100% / 100%, top 99.7% / 99.7% | closure runs |
-| SLVT share per level | <= 25% | slice 3.3%, front 6.9%, top 3.3% of the routed cells | own checks |
-| Starting utilization | 56% slice, 54% front | 56.0%, 54.0% | own checks |
-| Channels between partitions | <= 12 um | 10.75 to 11.34 um | own checks |
-| Read-modify-write, read to write-back | <= 7 cycles | 6 cycles; the RTL assertion holds in every bench run and fires 1,052 times when the write-back is delayed | own checks |
-| Static IR drop | 3% per rail (0.75% per partition, 2.25% top) | slice 0.24%, front 0.28%, top 0.57% VDD, 0.56% VSS (0.66% with the narrower M9 straps, `--only power,ir`) | closure runs |
-| Output slew at the partitions' pins | 320 ps | top electrical check passes (slice view 138 ps at 16 fF, was 598 ps) | closure runs |
-| Routing layers | partitions M1-M6, top M1-M7 | met (sign-off routing check) | closure runs |
-| DRC, LVS | clean | slice and front clean; top LVS clean, DRC 40 places of M9.W.5 | closure runs |
+| Target | Specification | Base | ECO revision | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | slice, front, top PASS | slice, top PASS (front unchanged) | closure runs |
+| Core clock, setup at SS with 5% OCV, routed and extracted | >= 0 ps | slice +22.0, front +8.5 (est.), top +0.4 ps | slice +18.7, top +0.3 ps | closure runs |
+| Hold at FF (and SS) | >= 0 ps | slice +13.2, front +6.5, top +11.3 ps | slice +8.5, top +11.3 ps | closure runs |
+| ECO instances added plus moved | <= 400 per ECO | - | slice 286, top 34 | closure runs |
+| Flat timing across the levels, between registers | >= 0 ps at SS and FF, both modes | setup +0.8 ps (SS), hold +10.1 ps (FF) | setup +0.8 ps, hold +9.7 ps | own checks |
+| Clock arrival across levels | within 37 ps (5% of the period, the project's own bound) | 28.3 ps SS, 23.8 ps FF | 28.3 ps SS, 23.7 ps FF | own checks |
+| Scan chains, shift at 5 ns | every chain shifts | all 17 chains (13 at the top, longest 6,383 flops) | all 17 chains | own checks |
+| No control output unknown after reset | none | none, RTL and netlists | none, RTL and netlists | own checks |
+| Throughput, workload llr_in_per_cycle | >= 15.84 | 15.984 | 15.984 | closure runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 29/30, 20/20; front 28/30, 19/20; top 29/30, 18/20 | slice 29/30, 20/20; top 29/30, 18/20 | closure runs |
+| Coverage, lines and branches | >= 90% | slice 99.5% / 99.5%, front 100% / 100%, top 99.7% / 99.7% | slice 99.5% / 99.5%, top 99.7% / 99.7% | closure runs |
+| SLVT share per level | <= 25% | slice 3.3%, front 6.9%, top 3.3% | slice 3.4%, top 3.3% | own checks |
+| Starting utilization | 56% slice, 54% front | 56.0%, 54.0% | floorplans kept | own checks |
+| Channels between partitions | <= 12 um | 10.75 to 11.34 um | outline and partitions kept | own checks |
+| Read-modify-write, read to write-back | <= 7 cycles | 6 cycles; the assertion fires 1,052 times when the write-back is delayed | 6 cycles; fires 1,312 times when delayed | own checks |
+| Static IR drop | 3% per rail (0.75% per partition, 2.25% top) | slice 0.24%, front 0.28%, top 0.66% VDD, 0.67% VSS | slice 0.24%, top 0.67% | closure runs |
+| Output slew at the partitions' pins | 320 ps | top electrical check passes | passes | closure runs |
+| Routing layers | partitions M1-M6, top M1-M7 | met | met | closure runs |
+| DRC, LVS | clean | clean at every level | clean | closure runs |
+| Clock insertion in the partitions | about 220 ps at SS (the plan's figure) | slice 266.9 ps mean register arrival (LVT); missed after three attempts, best 256.0 ps | as base | `runs/partitions-clock-insertion.rst` |
+| Global-route overflow | zero at every level | slice 873, front 1,667 tracks (cleared by the detailed router); missed after three attempts, best trials 796 and 551 | as base | `runs/partitions-overflow.rst` |
 
-Open items stand in `signoff/pending`: the top's DRC (above), and the front's setup of -3.7 ps on one
+Open items stand in `signoff/pending`: the front's setup of -3.7 ps on one
 output path under its own 16 fF output load, as the flow gate times it
-(sign-off's port budget, at 5 fF, reads +8.5 ps). Still open and not in the
-pending list, because no check measures them: zero global-route overflow in
-the partitions (slice 873, front 1,667 tracks at the first global route, which
-the detailed router clears; `runs/partitions-overflow.rst`), and the partitions'
-clock insertion of about 220 ps (263 ps in the slice with LVT cells,
-`runs/partitions-clock-insertion.rst`).
+(sign-off's port budget, at 5 fF, reads +8.5 ps), and the two partition
+targets above, each missed after three different attempts, with their best
+figures and causes. The top's setup margin in sign-off is thin (+0.4 ps, from
+the `hwb_ready` port to the writeback port's clock gate), and the top carries
+about 3,100 more hold buffers than before its clock trunk, on scan links
+between clock-gate subtrees (`runs/top-clock-structure.rst`).
+
+## Release 1.0
+
+Release 1.0 is the ECO revision: the base front, the ECO 1 slice
+(symmetric saturation, `eco/slice_symmetric_saturation.patch`) in all four
+places and the ECO 2 top (drain start on credit for the whole code block,
+`eco/top_block_credit.patch`), merged into one GDS, with the base kept
+buildable beside it. `make views` writes both revisions' hand-off views with
+a manifest, and `doc/integration.rst` tells chip integration how to use them,
+including the decoder pool that each revision needs (at least the largest
+`dec_beats`, 816 beats at full size, for the ECO revision).
+
+Both revisions pass every sign-off and own check in the closure runs above.
+What the release still owes is the run that the release bar names: one
+`make signoff` from a clean checkout at 4 layout threads, for both
+revisions. It was not run, because it takes longer than the working time
+that remained (the top's whole run alone takes 75 to 130 minutes, most of
+it in DRC). Until it passes, the figures stand as measured on layouts that
+`make` built stage by stage in one build folder from the committed files.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | The checks of every landing (what `.ci/run` calls): the sign-off command's lock, design, bench, mutants and coverage checks at each level, the flow of every level through detailed routing to GDS, the floorplan check, `signoff run --early` on each placed level, equivalence of each routed netlist to its RTL, the flow's stop conditions, flat timing, and the own checks (scan shift, four-state reset, targets) |
-| `make signoff` | Every level from a clean checkout to GDS, the whole sign-off command at each level one after another (with `--record`), then the own checks; it runs outside CI |
+| `make signoff` | Every level from a clean checkout to GDS and the ECO revision, the whole sign-off command at each level of both revisions one after another (with `--record`), then the own checks on both revisions; it runs outside CI |
 | `make bench` | Every testbench run in the simulator |
 | `make model` | The Murphi protocol models (needs the Debian package rumur; not part of CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `final-LEVEL`, `abstract-LEVEL` | One stage of one level, under `build/LEVEL/`; a stage runs again when its inputs' content changes |
 | `make flow-gate`, `make flat-timing` | The flow's stop conditions on each final database, and timing across the hierarchy |
 | `make check-floorplan` | The floorplan and scan check on every level, and its refusal of a bad layout |
-| `make -k checks` | The project's own checks: scan shift, four-state reset run, targets, flow gate, flat timing, each with its bad input |
+| `make -k checks` (`REVISION=eco`) | The project's own checks: scan shift, four-state reset run, targets, flow gate, flat timing, each with its bad input on the base; with `REVISION=eco` on the ECO revision, under `build/checks/eco/` |
 | `make equivalence-LEVEL` | Equivalence of a level's netlist to its RTL |
 | `make eco`, `make eco-equivalence-LEVEL` | The ECO revision: the patches in `eco/` applied to a copy, the changes made on the routed slice and top, and each changed netlist proved equal to the patched RTL |
 | `make views` (`views-base`, `views-eco`) | Hand-off views of each level and revision under `build/views/`, with a manifest of the run and commit (see `doc/integration.rst`) |
