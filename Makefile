@@ -45,22 +45,11 @@ early: $(addprefix signoff-early-,$(LEVELS))
 
 # Whole sign-off: every level to GDS, then the ECO revision's slice and top from those
 # layouts, the command at each level of both revisions one at a time, then the project's
-# own checks on each revision. It runs outside CI and records the figures in runs/signoff.csv.
-SIGNOFF_CONFIGS := $(LEVELS) rdm_slice.eco rdm_top.eco
+# own checks on each revision (scripts/release.sh). It runs outside CI and records the
+# figures in runs/signoff.csv.
 
 signoff:
-	$(MAKE) synth
-	$(MAKE) final-rdm_slice final-rdm_front
-	$(MAKE) abstract-rdm_slice abstract-rdm_front
-	$(MAKE) final-rdm_top
-	$(MAKE) eco
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --record --out $(BUILD)/signoff/$$config || status=1; \
-	done; \
-	$(MAKE) -k flow-gate flat-timing scan-sim xprop xprop-netlist targets SCAN_STAGE=final || status=1; \
-	$(MAKE) -k flow-gate flat-timing scan-sim xprop xprop-netlist targets SCAN_STAGE=final REVISION=eco || status=1; \
-	exit $$status
+	scripts/release.sh
 
 # Hand-off views of the base and the ECO revision, from layouts already built
 #
