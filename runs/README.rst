@@ -38,6 +38,12 @@ Routed setup margin 5 ps        rdm_top      final      +0.4       0         +11
 ECO 1, saturation               rdm_slice    eco        +18.7      0         +8.5 FF   0        0           22,867; eco-slice-saturation.rst
 ECO 2, whole-block credit       rdm_top      eco        +0.3      0         +11.3 FF  0        0           194,116; eco-top-block-credit.rst
 Banks moved, gates split        rdm_front    route      +22.1      0         +10.6     551      not run     23,686; partitions-overflow.rst
+Release 1.0 run                 rdm_slice    final      +22.0      0         +13.2 FF  873      0           22,867; release-1.0.rst
+Release 1.0 run                 rdm_front    final      +8.5       0         +6.5 FF   1,667    0           23,686; release-1.0.rst
+Release 1.0 run                 rdm_top      final      +0.4       0         +11.3 FF  n.r.     0           194,116; release-1.0.rst
+Release 1.0 run                 rdm_slice    eco        +18.7      0         +8.5 FF   0        0           22,867; release-1.0.rst
+Release 1.0 run                 rdm_top      eco        +0.3       0         +11.3 FF  0        0           194,116; release-1.0.rst
+CMB registers at pins (trial)   rdm_front    final      +19.7      0         +7.4 FF   1,664    not run     23,686; partitions-output-load.rst
 Gates split, x12 clock leaves   rdm_slice    final      +31.4      0         +11.3 FF  796      0           22,867; partitions-clock-insertion.rst
 ==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
 

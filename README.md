@@ -10,48 +10,49 @@ copies of the combining slice `rdm_slice`, with 80 fakeram_256x64 SRAMs.
 
 <img src="runs/rdm_top-routed.png" width="640" alt="Routed top level: u_front and u_slice0 to u_slice3 above the spine strip along the south edge">
 
-Every level of both revisions gives SIGNOFF PASS in a whole run of the
-sign-off command, made one at a time on 2026-12-24 on layouts that `make`
-built from committed files at 4 layout threads: the base slice, front and top
-(layouts of commits 19782ad, 464c51e and 6d42580), and the ECO revision's
-slice and top (ECO stage of commit 9747727 on those layouts). The project's
-own checks pass on both revisions. These runs were not one `make signoff`
-from a clean checkout, which the release still owes (see Release 1.0). The
+Every level of both revisions gives SIGNOFF PASS in the release run of
+Release 1.0: one `make signoff` from a clean checkout of commit b6d79fe at
+4 layout threads, on 2026-12-24 from 15:04 to 19:49 (`runs/release-1.0.rst`).
+It built every level to GDS, made the ECO revision's slice and top, signed
+off the base slice, front and top and the ECO slice and top one at a time,
+and ran the project's own checks on both revisions, which all pass. Its
+layouts are byte-equal to those of the closure runs before it (layouts of
+commits 19782ad, 464c51e and 6d42580, ECO stage of commit 9747727). The
 RTL was frozen at commit 4cbb252, with one change after freeze
 (`runs/rtl-front-desc-error.rst`), and the die outline is 696.654 x 278.64 um
 (2.5:1), derived in the design specification (section Floorplan).
 
 ## Targets and measured results
 
-"Closure runs" are the whole sign-off runs of 2026-12-24: the base slice at
-00:33 and front at 01:01, the base top at 06:46, the ECO slice at 09:16 and
-the ECO top at 10:21 (`runs/signoff-closure.rst`, `runs/eco-slice-saturation.rst`,
-`runs/eco-top-block-credit.rst`). "Own checks" are `make -k checks
-SCAN_STAGE=final` and `make -k checks REVISION=eco` on the same layouts
-(`runs/checks.rst`). "Est." marks a figure that rests on the SRAM's
-typical-only timing view.
+"Release run" is the `make signoff` of commit b6d79fe (2026-12-24, 15:04
+to 19:49): its whole sign-off runs of the base slice at 15:10, front at 15:38
+and top at 16:26, and of the ECO slice at 16:02 and ECO top at 18:16, and its
+own checks of both revisions (`runs/release-1.0.rst`). The earlier closure
+runs on the same layouts gave the same figures (`runs/signoff-closure.rst`,
+`runs/eco-slice-saturation.rst`, `runs/eco-top-block-credit.rst`). "Est."
+marks a figure that rests on the SRAM's typical-only timing view.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | slice, front, top PASS | slice, top PASS (front unchanged) | closure runs |
-| Core clock, setup at SS with 5% OCV, routed and extracted | >= 0 ps | slice +22.0, front +8.5 (est.), top +0.4 ps | slice +18.7, top +0.3 ps | closure runs |
-| Hold at FF (and SS) | >= 0 ps | slice +13.2, front +6.5, top +11.3 ps | slice +8.5, top +11.3 ps | closure runs |
-| ECO instances added plus moved | <= 400 per ECO | - | slice 286, top 34 | closure runs |
-| Flat timing across the levels, between registers | >= 0 ps at SS and FF, both modes | setup +0.8 ps (SS), hold +10.1 ps (FF) | setup +0.8 ps, hold +9.7 ps | own checks |
-| Clock arrival across levels | within 37 ps (5% of the period, the project's own bound) | 28.3 ps SS, 23.8 ps FF | 28.3 ps SS, 23.7 ps FF | own checks |
-| Scan chains, shift at 5 ns | every chain shifts | all 17 chains (13 at the top, longest 6,383 flops) | all 17 chains | own checks |
-| No control output unknown after reset | none | none, RTL and netlists | none, RTL and netlists | own checks |
-| Throughput, workload llr_in_per_cycle | >= 15.84 | 15.984 | 15.984 | closure runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 29/30, 20/20; front 28/30, 19/20; top 29/30, 18/20 | slice 29/30, 20/20; top 29/30, 18/20 | closure runs |
-| Coverage, lines and branches | >= 90% | slice 99.5% / 99.5%, front 100% / 100%, top 99.7% / 99.7% | slice 99.5% / 99.5%, top 99.7% / 99.7% | closure runs |
-| SLVT share per level | <= 25% | slice 3.3%, front 6.9%, top 3.3% | slice 3.4%, top 3.3% | own checks |
-| Starting utilization | 56% slice, 54% front | 56.0%, 54.0% | floorplans kept | own checks |
-| Channels between partitions | <= 12 um | 10.75 to 11.34 um | outline and partitions kept | own checks |
-| Read-modify-write, read to write-back | <= 7 cycles | 6 cycles; the assertion fires 1,052 times when the write-back is delayed | 6 cycles; fires 1,312 times when delayed | own checks |
-| Static IR drop | 3% per rail (0.75% per partition, 2.25% top) | slice 0.24%, front 0.28%, top 0.66% VDD, 0.67% VSS | slice 0.24%, top 0.67% | closure runs |
-| Output slew at the partitions' pins | 320 ps | top electrical check passes | passes | closure runs |
-| Routing layers | partitions M1-M6, top M1-M7 | met | met | closure runs |
-| DRC, LVS | clean | clean at every level | clean | closure runs |
+| Sign-off verdict | SIGNOFF PASS at every level | slice, front, top PASS | slice, top PASS (front unchanged) | release run |
+| Core clock, setup at SS with 5% OCV, routed and extracted | >= 0 ps | slice +22.0, front +8.5 (est.), top +0.4 ps | slice +18.7, top +0.3 ps | release run |
+| Hold at FF (and SS) | >= 0 ps | slice +13.2, front +6.5, top +11.3 ps | slice +8.5, top +11.3 ps | release run |
+| ECO instances added plus moved | <= 400 per ECO | - | slice 286, top 34 | release run |
+| Flat timing across the levels, between registers | >= 0 ps at SS and FF, both modes | setup +0.8 ps (SS), hold +10.1 ps (FF) | setup +0.8 ps, hold +9.7 ps | release run, own checks |
+| Clock arrival across levels | within 37 ps (5% of the period, the project's own bound) | 28.3 ps SS, 23.8 ps FF | 28.3 ps SS, 23.7 ps FF | release run, own checks |
+| Scan chains, shift at 5 ns | every chain shifts | all 17 chains (13 at the top, longest 6,383 flops) | all 17 chains | release run, own checks |
+| No control output unknown after reset | none | none, RTL and netlists | none, RTL and netlists | release run, own checks |
+| Throughput, workload llr_in_per_cycle | >= 15.84 | 15.984 | 15.984 | release run |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 29/30, 20/20; front 28/30, 19/20; top 29/30, 18/20 | slice 29/30, 20/20; top 29/30, 18/20 | release run |
+| Coverage, lines and branches | >= 90% | slice 99.5% / 99.5%, front 100% / 100%, top 99.7% / 99.7% | slice 99.5% / 99.5%, top 99.7% / 99.7% | release run |
+| SLVT share per level | <= 25% | slice 3.3%, front 6.9%, top 3.3% | slice 3.4%, top 3.3% | release run, own checks |
+| Starting utilization | 56% slice, 54% front | 56.0%, 54.0% | floorplans kept | release run, own checks |
+| Channels between partitions | <= 12 um | 10.75 to 11.34 um | outline and partitions kept | release run, own checks |
+| Read-modify-write, read to write-back | <= 7 cycles | 6 cycles; the assertion fires 1,052 times when the write-back is delayed | 6 cycles; fires 1,312 times when delayed | release run, own checks |
+| Static IR drop | 3% per rail (0.75% per partition, 2.25% top) | slice 0.24%, front 0.28%, top 0.66% VDD, 0.67% VSS | slice 0.24%, top 0.67% | release run |
+| Output slew at the partitions' pins | 320 ps | top electrical check passes | passes | release run |
+| Routing layers | partitions M1-M6, top M1-M7 | met | met | release run |
+| DRC, LVS | clean | clean at every level | clean | release run |
 | Clock insertion in the partitions | about 220 ps at SS (the plan's figure) | slice 266.9 ps mean register arrival (LVT); missed after three attempts, best 256.0 ps | as base | `runs/partitions-clock-insertion.rst` |
 | Global-route overflow | zero at every level | slice 873, front 1,667 tracks (cleared by the detailed router); missed after three attempts, best trials 796 and 551 | as base | `runs/partitions-overflow.rst` |
 
@@ -59,7 +60,11 @@ Open items stand in `signoff/pending`: the front's setup of -3.7 ps on one
 output path under its own 16 fF output load, as the flow gate times it
 (sign-off's port budget, at 5 fF, reads +8.5 ps), and the two partition
 targets above, each missed after three different attempts, with their best
-figures and causes. The top's setup margin in sign-off is thin (+0.4 ps, from
+figures and causes. A second attempt on the front's outputs, which holds the
+combine stream's output registers along their pins, passes the flow gate at
++13.0 ps in a trial layout, at the cost of 4,995 hold buffers; it is kept as
+a patch and has no whole run or top built on it yet
+(`runs/partitions-output-load.rst`). The top's setup margin in sign-off is thin (+0.4 ps, from
 the `hwb_ready` port to the writeback port's clock gate), and the top carries
 about 3,100 more hold buffers than before its clock trunk, on scan links
 between clock-gate subtrees (`runs/top-clock-structure.rst`).
@@ -75,20 +80,19 @@ a manifest, and `doc/integration.rst` tells chip integration how to use them,
 including the decoder pool that each revision needs (at least the largest
 `dec_beats`, 816 beats at full size, for the ECO revision).
 
-Both revisions pass every sign-off and own check in the closure runs above.
-What the release still owes is the run that the release bar names: one
-`make signoff` from a clean checkout at 4 layout threads, for both
-revisions. It was not run, because it takes longer than the working time
-that remained (the top's whole run alone takes 75 to 130 minutes, most of
-it in DRC). Until it passes, the figures stand as measured on layouts that
-`make` built stage by stage in one build folder from the committed files.
+The release run (`make signoff` from a clean checkout of commit b6d79fe at
+4 layout threads, 15:04 to 19:49 on 2026-12-24) gives SIGNOFF PASS at every
+level of both revisions, and every own check passes on both
+(`runs/release-1.0.rst`, figures in `runs/signoff.csv`). The release carries
+the open items above, which `signoff/pending` lists with their figures and
+causes.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | The checks of every landing (what `.ci/run` calls): the sign-off command's lock, design, bench, mutants and coverage checks at each level, the flow of every level through detailed routing to GDS, the floorplan check, `signoff run --early` on each placed level, equivalence of each routed netlist to its RTL, the flow's stop conditions, flat timing, and the own checks (scan shift, four-state reset, targets) |
-| `make signoff` | Every level from a clean checkout to GDS and the ECO revision, the whole sign-off command at each level of both revisions one after another (with `--record`), then the own checks on both revisions; it runs outside CI |
+| `make signoff` | Every level from a clean checkout to GDS and the ECO revision, the whole sign-off command at each level of both revisions one at a time (with `--record`, each passing only on SIGNOFF PASS), and the own checks on both revisions beside them (`scripts/release.sh`, log in `build/release/`); it runs outside CI |
 | `make bench` | Every testbench run in the simulator |
 | `make model` | The Murphi protocol models (needs the Debian package rumur; not part of CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `final-LEVEL`, `abstract-LEVEL` | One stage of one level, under `build/LEVEL/`; a stage runs again when its inputs' content changes |
