@@ -9,43 +9,43 @@ global-route overflow and router DRC are not judged before routing, which
 the column marks as "not run". Area is the placed design area with the
 SRAMs, and at the top with the partitions.
 
-==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
-Run                             Level        Stage      WNS (ps)   TNS (ps)  Hold      Overfl.  DRC         Area (um2), record
-==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
-First synthesis                 every level  synthesis  see rec.   -         not run   not run  not run     synth-trial.rst
-First placement                 rdm_slice    placement  -70.6      -160,984  not run   not run  not run     placement-first.rst
-First placement                 rdm_front    placement  -68.9      -114,066  not run   not run  not run     placement-first.rst
-First placement                 rdm_top      placement  -170.0     -726,530  not run   not run  not run     placement-first.rst
-scan_en budget fixed            rdm_slice    placement  +40.8      0         not run   not run  not run     17,836; placement-first.rst
-scan_en budget fixed            rdm_front    placement  +39.6      0         not run   not run  not run     17,986; placement-first.rst
-scan_en budget fixed            rdm_top      placement  -2.2       -2.2      not run   not run  not run     placement-first.rst
-Top chain ends at west edge     rdm_top      placement  +5.2       0         not run   not run  not run     121,781; placement-top-scan-chain.rst
-Leaf clusters 30 um, hold       rdm_front    final      +25.6      0         +8.0      1,978    0           19,011; partitions-clock-tree-hold.rst
-Leaf clusters 30 um, hold       rdm_slice    final      +21.5      0         +8.7      1,824    0           18,530; partitions-clock-tree-hold.rst
-M3/M6 adjustment (trial)        rdm_front    route      +17.5      0         +10.1     42       0           partitions-route-overflow.rst
-M3/M6 adjustment (trial)        rdm_slice    route      +3.0       0         +10.2     14       0           partitions-route-overflow.rst
-First whole sign-off            rdm_slice    final      +19.2      0         +3.9 FF   see rec. 0           22,867; signoff-rdm_slice-first.rst
-First whole sign-off            rdm_front    final      +25.6      0         +8.0 FF   1,978    0           23,643; signoff-rdm_front-first.rst
-Release run                     rdm_slice    final      +21.5      0         +8.7      1,824    0           22,867; signoff-release-first.rst
-Release run                     rdm_front    final      +25.6      0         +8.0      1,978    0           23,643; signoff-release-first.rst
-Release run                     rdm_top      final      -19.9      -1,874    +4.7      4        0           194,116; signoff-release-first.rst
-Trunk and taps (base parts)     rdm_top      final      +0.1       0         +9.8 FF   n.r.     0           top-clock-structure.rst
-Port buffers at pins, LVT ICG   rdm_slice    final      +22.0      0         +13.2     873      0           22,867; partitions-output-load.rst
-Port buffers at pins            rdm_front    final      +8.5       0         +6.5      1,667    0           23,686; partitions-output-load.rst
-New grid, trunk, new parts      rdm_top      final      -0.3       -0.3      +11.3     n.r.     0           signoff-closure.rst (stopped)
-Routed setup margin 5 ps        rdm_top      final      +0.4       0         +11.3     n.r.     n.f.        194,116; signoff-closure.rst
-1.6 um M9 straps                rdm_top      final      +0.4       0         +11.3     n.r.     0           194,116; signoff-closure.rst
-ECO 1, saturation               rdm_slice    eco        +18.7      0         +8.5 FF   0        0           22,867; eco-slice-saturation.rst
-ECO 2, whole-block credit       rdm_top      eco        +0.3      0         +11.3 FF  0        0           194,116; eco-top-block-credit.rst
-Banks moved, gates split        rdm_front    route      +22.1      0         +10.6     551      not run     23,686; partitions-overflow.rst
-Release 1.0 run                 rdm_slice    final      +22.0      0         +13.2 FF  873      0           22,867; release-1.0.rst
-Release 1.0 run                 rdm_front    final      +8.5       0         +6.5 FF   1,667    0           23,686; release-1.0.rst
-Release 1.0 run                 rdm_top      final      +0.4       0         +11.3 FF  n.r.     0           194,116; release-1.0.rst
-Release 1.0 run                 rdm_slice    eco        +18.7      0         +8.5 FF   0        0           22,867; release-1.0.rst
-Release 1.0 run                 rdm_top      eco        +0.3       0         +11.3 FF  0        0           194,116; release-1.0.rst
-CMB registers at pins (trial)   rdm_front    final      +19.7      0         +7.4 FF   1,664    not run     23,686; partitions-output-load.rst
-Gates split, x12 clock leaves   rdm_slice    final      +31.4      0         +11.3 FF  796      0           22,867; partitions-clock-insertion.rst
-==============================  ===========  =========  =========  ========  ========  =======  ==========  =====================================
+==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
+Run                             Level        Stage      WNS (ps)   TNS (ps)  Hold      Overfl.   DRC         Area (um2), record
+==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
+First synthesis                 every level  synthesis  see rec.   -         not run   not run   not run     synth-trial.rst
+First placement                 rdm_slice    placement  -70.6      -160,984  not run   not run   not run     placement-first.rst
+First placement                 rdm_front    placement  -68.9      -114,066  not run   not run   not run     placement-first.rst
+First placement                 rdm_top      placement  -170.0     -726,530  not run   not run   not run     placement-first.rst
+scan_en budget fixed            rdm_slice    placement  +40.8      0         not run   not run   not run     17,836; placement-first.rst
+scan_en budget fixed            rdm_front    placement  +39.6      0         not run   not run   not run     17,986; placement-first.rst
+scan_en budget fixed            rdm_top      placement  -2.2       -2.2      not run   not run   not run     placement-first.rst
+Top chain ends at west edge     rdm_top      placement  +5.2       0         not run   not run   not run     121,781; placement-top-scan-chain.rst
+Leaf clusters 30 um, hold       rdm_front    final      +25.6      0         +8.0      1,978     0           19,011; partitions-clock-tree-hold.rst
+Leaf clusters 30 um, hold       rdm_slice    final      +21.5      0         +8.7      1,824     0           18,530; partitions-clock-tree-hold.rst
+M3/M6 adjustment (trial)        rdm_front    route      +17.5      0         +10.1     42        0           partitions-route-overflow.rst
+M3/M6 adjustment (trial)        rdm_slice    route      +3.0       0         +10.2     14        0           partitions-route-overflow.rst
+First whole sign-off            rdm_slice    final      +19.2      0         +3.9 FF   see rec.  0           22,867; signoff-rdm_slice-first.rst
+First whole sign-off            rdm_front    final      +25.6      0         +8.0 FF   1,978     0           23,643; signoff-rdm_front-first.rst
+Release run                     rdm_slice    final      +21.5      0         +8.7      1,824     0           22,867; signoff-release-first.rst
+Release run                     rdm_front    final      +25.6      0         +8.0      1,978     0           23,643; signoff-release-first.rst
+Release run                     rdm_top      final      -19.9      -1,874    +4.7      4         0           194,116; signoff-release-first.rst
+Trunk and taps (base parts)     rdm_top      final      +0.1       0         +9.8 FF   n.r.      0           top-clock-structure.rst
+Port buffers at pins, LVT ICG   rdm_slice    final      +22.0      0         +13.2     873       0           22,867; partitions-output-load.rst
+Port buffers at pins            rdm_front    final      +8.5       0         +6.5      1,667     0           23,686; partitions-output-load.rst
+New grid, trunk, new parts      rdm_top      final      -0.3       -0.3      +11.3     n.r.      0           signoff-closure.rst (stopped)
+Routed setup margin 5 ps        rdm_top      final      +0.4       0         +11.3     n.r.      n.f.        194,116; signoff-closure.rst
+1.6 um M9 straps                rdm_top      final      +0.4       0         +11.3     n.r.      0           194,116; signoff-closure.rst
+ECO 1, saturation               rdm_slice    eco        +18.7      0         +8.5 FF   0         0           22,867; eco-slice-saturation.rst
+ECO 2, whole-block credit       rdm_top      eco        +0.3       0         +11.3 FF  0         0           194,116; eco-top-block-credit.rst
+Banks moved, gates split        rdm_front    route      +22.1      0         +10.6     551       not run     23,686; partitions-overflow.rst
+Release 1.0 run                 rdm_slice    final      +22.0      0         +13.2 FF  873       0           22,867; release-1.0.rst
+Release 1.0 run                 rdm_front    final      +8.5       0         +6.5 FF   1,667     0           23,686; release-1.0.rst
+Release 1.0 run                 rdm_top      final      +0.4       0         +11.3 FF  n.r.      0           194,116; release-1.0.rst
+Release 1.0 run                 rdm_slice    eco        +18.7      0         +8.5 FF   0         0           22,867; release-1.0.rst
+Release 1.0 run                 rdm_top      eco        +0.3       0         +11.3 FF  0         0           194,116; release-1.0.rst
+CMB registers at pins (trial)   rdm_front    final      +19.7      0         +7.4 FF   1,664     not run     23,686; partitions-output-load.rst
+Gates split, x12 clock leaves   rdm_slice    final      +31.4      0         +11.3 FF  796       0           22,867; partitions-clock-insertion.rst
+==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
 later RTL fixes of commit a6b319e. The final-stage rows give the sign-off
