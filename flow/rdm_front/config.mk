@@ -34,8 +34,7 @@ export IO_PLACER_V           = M5
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_chains.tcl
-export PRE_GLOBAL_PLACE_TCL          = $(LEVEL_DIR)/cmb_band.tcl
-export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/cmb_chain.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/port_buffers.tcl
 export PRE_IO_PLACEMENT_TCL = $(COMMON_DIR)/pins_south.tcl
 export PLACE_DENSITY        = 0.64
 export TNS_END_PERCENT      = 100
