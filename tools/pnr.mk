@@ -22,14 +22,21 @@ PNR_BLOCKS_rdm_top = $(foreach b,rdm_front rdm_slice,$(foreach v,.lef _slow.lib 
 # short where the flow read it met), and the tree builder's skew bound, which
 # the port registers' 30 ps window needs
 PNR_FLOW_VARS_rdm_top := PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/pnr_top_repair.tcl \
-	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl ROUTED_SETUP_MARGIN=5 \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl ROUTED_SETUP_MARGIN=5 ROUTED_READ_SDC=1 \
 	CTS_ARGS='-sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 25 \
 	-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}'
 
 # Partitions: repair again on the routed, extracted wires with laypnr's own
 # command, as a hook after detailed routing
+#
+# The front and the top read their constraints again on those wires first
+# (ROUTED_READ_SDC), so that their port budgets count from the register that
+# sign-off and the flow gate take as the mean clock arrival: the flow had read
+# a front output 15.5 ps and the top's HARQ load inputs 20.6 ps better than
+# the gate did. The slice's routed repair and gate agree (+18.3 ps), and its
+# layout is kept as it is.
 PNR_FLOW_VARS_rdm_slice := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl
-PNR_FLOW_VARS_rdm_front := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl
+PNR_FLOW_VARS_rdm_front := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl ROUTED_READ_SDC=1
 
 pnr_make = $(MAKE) --no-print-directory -f $(PNR_FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
