@@ -67,6 +67,13 @@ proc hold_misses { bound } {
 }
 
 set base [logic_cells]
+
+# Read the constraints again on the extracted wires, so that the port budgets
+# count from the register that sign-off chooses as the mean clock arrival on
+# this layout; read before any wires, they chose another
+extract_parasitics -ext_model_file $::env(ECO_RCX) -for_timing
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 report_slack before
 
 # Note the base's hold misses and narrow hold endpoints by this extraction,

@@ -58,6 +58,14 @@ proc add_delay { prefix input count from to } {
   if { $from_distance > hypot([dbu $to_x] - $node_x, [dbu $to_y] - $node_y) } {
     set ends [list $from $to]
   }
+  # With an odd number of runs, begin at the nearer end, so that the last stage
+  # stands at the end nearer the node and its tap rather than a whole span away:
+  # a last run of 148 um put u_slice1 28.6 ps later on the routed wires than on
+  # the placement estimates that the alignment uses, and the levels 39.1 ps
+  # apart at SS
+  if { $count % 2 == 0 } {
+    set ends [lreverse $ends]
+  }
   for { set stage 1 } { $stage < $count } { incr stage } {
     set net [add_stage ${prefix}_$stage $net {*}[lindex $ends [expr { ($stage - 1) % 2 }]]]
   }
@@ -146,10 +154,20 @@ set stages [expr { [llength $nodes] / 2 - 1 }]
 # the front's segment.
 set delay_y [expr { [um [$core yMin]] + 10.0 }]
 set west_span [list [expr { $core_west + 6.0 }] [expr { $core_west + 120.0 }]]
-set west_sinks [lmap iterm [dict get $sinks west] { $iterm getInst }]
+set west_sinks {}
+if { [dict exists $sinks west] } {
+  set west_sinks [lmap iterm [dict get $sinks west] { $iterm getInst }]
+}
 set index 0
 foreach {name node} $nodes {
   set count [expr { $stages - $index }]
+  # The placer may leave no register of clk west of the front: the trunk's
+  # first node then feeds only the trunk, and reg_clk keeps its own stages
+  if { $name eq "west" && [llength $west_sinks] == 0 } {
+    puts "Clock trunk: no clk register west of the front, so no west tap"
+    incr index
+    continue
+  }
   if { $name eq "west" } {
     set from [list [lindex $west_span 0] [expr { $delay_y + 6.0 }]]
     set to [list [lindex $west_span 1] [expr { $delay_y + 6.0 }]]

@@ -170,7 +170,9 @@ proc delay_pins { pins master name } {
 # so that a tap lands within a few ps of its aim rather than within a step.
 set ::trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                 BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set probe [get_pins clk_tap_west/A]
+# The west tap, or reg_clk's tap of the same stages where the west column has
+# no clk register and so no tap
+set probe [get_pins [expr { [llength [get_cells -quiet clk_tap_west]] ? "clk_tap_west/A" : "reg_clk_tap/A" }]]
 estimate_parasitics -placement
 set before [arrival $probe slow]
 foreach master $::trim_cells {
@@ -259,8 +261,10 @@ foreach corner {slow fast} {
   puts "Clock alignment at $corner: [dict map {key time} $levels { format %.1f $time }]"
   puts [format "Clock alignment at %s: top registers %.1f, partitions %s" $corner $top \
           [lmap inst $::partitions { format %.1f [dict get $levels [$inst getName]] }]]
-  puts [format "Clock alignment at %s: reg_clk tap against the west tap %+.1f ps" $corner \
-          [expr { [dict get $levels reg_clk_tap] - [dict get $levels clk_tap_west] }]]
+  if { [dict exists $levels clk_tap_west] } {
+    puts [format "Clock alignment at %s: reg_clk tap against the west tap %+.1f ps" $corner \
+            [expr { [dict get $levels reg_clk_tap] - [dict get $levels clk_tap_west] }]]
+  }
 }
 foreach corner {slow fast} {
   foreach {from to} {reg_clk clk clk reg_clk} {
