@@ -565,14 +565,21 @@ the west edge and one below each partition's clock pin, so its segments are
 about one partition pitch (124 um) long. Each node feeds a tap buffer, which
 drives the partition's clock pin and the top's own registers and clock gates
 of that stretch of the strip, cut at the middle of each channel. The west
-node's tap serves the west column. The trunk and its delay stages are kept as
+node's tap serves the west column, and is left out when the placer leaves no
+``clk`` register there; the alignment below then measures at ``reg_clk``'s
+tap, which has the same stages. The trunk and its delay stages are kept as
 placed, carry a rule of double width and spacing and are held to M5 and M6,
 so their east-west runs lie on M6.
 
 Every tap is reached through the same number of stages of the same cell. A
 node that lies west of the last one adds a delay stage for each node east of
 it, a BUFx16f that drives about a segment's length of wire in the strip, so
-the taps keep level with each other from corner to corner. The clock tree
+the taps keep level with each other from corner to corner. The stages run back
+and forth along the partition's stretch of the strip, and a line with an odd
+number of runs starts at the nearer end, so that every last run ends beside
+its tap: a last run of a whole span (148 um) put its partition 28.6 ps
+later on the routed wires than on the placement estimates that the
+alignment uses. The clock tree
 builder then builds the trees behind the taps and behind the clock gates, and
 balances the top's registers of a tap against the partition's insertion that
 its timing view gives.
@@ -762,6 +769,15 @@ shift
 Each port is driven by a BUFx2_ASAP7_75t_L and loaded with 5 fF, and the clock
 ports are driven by a BUFx4_ASAP7_75t_L. The hold budget is 0 ps at every
 port.
+
+The mean clock arrival stands for the register nearest it at every corner,
+which the constraints choose when they are read. The flow reads them after
+the clock tree, on placement estimates, and the routed repair of the front
+and the top reads them again on the extracted wires before each repair, so
+that it repairs against the register that the flow gate and sign-off choose
+on the routed layout; at the top the two registers' clocks had stood
+20.7 ps apart at SS on the same wires (run record The top and the ECO
+stage on changed partition views).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

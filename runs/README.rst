@@ -45,6 +45,11 @@ Release 1.0 run                 rdm_slice    eco        +18.7      0         +8.
 Release 1.0 run                 rdm_top      eco        +0.3       0         +11.3 FF  0         0           194,116; release-1.0.rst
 CMB registers at pins (trial)   rdm_front    final      +19.7      0         +7.4 FF   1,664     not run     23,686; partitions-output-load.rst
 Gates split, x12 clock leaves   rdm_slice    final      +31.4      0         +11.3 FF  796       0           22,867; partitions-clock-insertion.rst
+Band in the flow (57e6a86)      rdm_front    final      +19.7      0         +7.4 FF   1,664     0           23,686; top-rebuilt-base.rst
+Band in the flow (57e6a86)      rdm_top      final      -14.4      -1,652.6  +8.4 FF   n.r.      0           194,116; top-rebuilt-base.rst
+Routed repair reads SDC         rdm_front    final      +5.2       0         +6.5 FF   1,667     0           23,686; partitions-output-load.rst
+Routed repair reads SDC         rdm_top      final      +26.4      0         +11.5 FF  n.r.      0           194,116; top-rebuilt-base.rst
+Routed repair reads SDC         rdm_top      eco        +15.4      0         +11.5 FF  n.r.      0           194,116; top-rebuilt-base.rst
 ==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
@@ -58,3 +63,9 @@ runs for the partitions and the last top, and ``--only slack,electrical``
 runs otherwise; the ECO rows give the ECO revision's whole runs, on the
 closure layouts. ``signoff.csv`` and the layout picture
 ``rdm_top-routed.png`` now come from the closure runs.
+The rows of the band in the flow and of the routed repair that reads the
+constraints give the whole sign-off run of the front for the band, the
+sign-off command's timing checks alone (``--only timing``) for the front
+of the routed repair, and the flow gate's figures for the tops (the band's
+top fails it); the record The top and the ECO stage on changed partition
+views has them.

@@ -204,5 +204,40 @@ partitions).
 
 The change is kept as a patch against commit b6d79fe
 (``runs/trials/front-cmb-band.patch``, applied with ``git apply``), which no
-make target reads. No whole sign-off run was made on its layout, and the top
-was not built with its views.
+make target reads. Commit 57e6a86 put it into the flow, and the front's
+whole run then passed (SIGNOFF PASS, setup +19.7 ps, hold +7.4 ps, IR
+0.32%), but the top built on its views failed the flow gate, and commit
+8ac8f77 took it out again (record The top and the ECO stage on changed
+partition views).
+
+Front outputs at 16 fF, third attempt
+-------------------------------------
+
+The third attempt removes the cause that the second one found: the flow's
+port budgets counted from another register than the gate's. The routed
+repair of the front now reads the constraints again on the extracted wires
+before each repair, so that it repairs against the gate's and sign-off's
+register (``tools/pnr.mk``, commit b69e79b). Without the band, its first
+reading gave +5.4 ps of setup and -51.9 ps of hold, and it ended at +1.0 /
++10.0 ps.
+
+=============================================  ==============  ==============
+Front, SS unless named                         Release 1.0     Third attempt
+=============================================  ==============  ==============
+Flow gate, setup (func, 16 fF)                 -3.7 ps         +0.8 ps
+Flow gate, hold SS / FF                        +11.1 / +10.1   +11.2 / +10.0
+Sign-off setup at SS (5 fF), timing checks     +8.5 ps         +5.2 ps
+Sign-off hold, worst corner (FF)               +6.5 ps         +6.5 ps
+Hold buffers                                   8,888           8,887
+First global route overflow (tracks)           1,667           1,667
+=============================================  ==============  ==============
+
+The sign-off figures of the third attempt come from ``signoff run
+signoff/rdm_front.toml --only timing`` (8 checks passed) on a trial build of
+the same scripts, before commit deaac1b; the Release 1.0 figures from that
+release's whole run. The layout is the Release 1.0 front up to the routed
+repair, so the overflow is unchanged. The flow gate's +0.8 ps is thin,
+since the front's routed repair aims at 0 ps; its last reading was
++1.0 ps. With the gate passing, the
+pending row of the front's flow gate was removed in commit deaac1b. No whole
+run has yet been made on this front.
