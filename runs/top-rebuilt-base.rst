@@ -163,7 +163,31 @@ buffers, against 10,719 in Release 1.0.
 Open
 ----
 
+A CI run of a clean clone of commit deaac1b (33 steps passed, 24.5
+minutes at nice 19 beside the top's run below) built every level and the
+ECO top byte-equal to build E.
+
 No ``make signoff`` has yet been run on commit deaac1b or later. The whole
-sign-off runs made on build E are listed below as they end; the front's and
-the ECO slice's whole runs were not repeated, since the ECO slice is
-byte-equal and the front changed only in its routed repair.
+sign-off command was run on build E's top alone, from 22:52 to 00:30 on
+2026-12-24, without the partitions' whole runs in that build folder:
+
+::
+
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail rdm_front: no run of its own has judged this GDS; see 'signoff help levels'
+            fail rdm_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       14 of 16 items passed, 0 s
+            fail power_mw: 21.626, recorded as 641.02 (within 12.8)
+            fail setup_slack_ns: 0.022957, recorded as 0.000396 (within 0.0148)
+    SIGNOFF FAIL rdm_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The other 28 checks passed: setup +23.0 ps and hold +10.4 ps (FF), port
+skew 11.7 ps, clocks, electrical, DRC on 392 windows, LVS, goals. Levels
+needs the partitions' own runs on the same GDS, and the record compares
+with Release 1.0's recorded figures, so neither can pass in a run of the
+top alone. Without those runs the command counts the partitions' power only
+as their Liberty states it (21.6 mW in all, against 641.0 mW in Release
+1.0), so its IR drop of 0.34% is not comparable with the release's 0.67%.
+The front's and the ECO slice's whole runs were not repeated, since the ECO
+slice is byte-equal to Release 1.0's and the front changed only in its
+routed repair.

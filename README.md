@@ -22,6 +22,19 @@ RTL was frozen at commit 4cbb252, with one change after freeze
 (`runs/rtl-front-desc-error.rst`), and the die outline is 696.654 x 278.64 um
 (2.5:1), derived in the design specification (section Floorplan).
 
+Since Release 1.0 the head has changed the flow, not the RTL: the routed
+repair of the front and the top reads the constraints again on the
+extracted wires, so that it repairs against the same port budget register
+as the flow gate and sign-off; the top's clock trunk no longer needs top
+registers west of the front and ends every delay line beside its tap; and
+the ECO stage reads the constraints on the extracted wires before it
+measures the base (commits b69e79b and deaac1b, record The top and the ECO
+stage on changed partition views). The front's flow gate now passes
+(+0.8 ps where Release 1.0's front read -3.7 ps), so its pending row is
+gone. Trial builds of this state pass every own check on both revisions,
+but no `make signoff` has been run on it yet: the targets table below holds
+Release 1.0's figures, and the head's trial figures follow it.
+
 ## Targets and measured results
 
 "Release run" is the `make signoff` of commit b6d79fe (2026-12-24, 15:04
@@ -56,18 +69,36 @@ marks a figure that rests on the SRAM's typical-only timing view.
 | Clock insertion in the partitions | about 220 ps at SS (the plan's figure) | slice 266.9 ps mean register arrival (LVT); missed after three attempts, best 256.0 ps | as base | `runs/partitions-clock-insertion.rst` |
 | Global-route overflow | zero at every level | slice 873, front 1,667 tracks (cleared by the detailed router); missed after three attempts, best trials 796 and 551 | as base | `runs/partitions-overflow.rst` |
 
-Open items stand in `signoff/pending`: the front's setup of -3.7 ps on one
-output path under its own 16 fF output load, as the flow gate times it
-(sign-off's port budget, at 5 fF, reads +8.5 ps), and the two partition
-targets above, each missed after three different attempts, with their best
-figures and causes. A second attempt on the front's outputs, which holds the
-combine stream's output registers along their pins, passes the flow gate at
-+13.0 ps in a trial layout, at the cost of 4,995 hold buffers; it is kept as
-a patch and has no whole run or top built on it yet
-(`runs/partitions-output-load.rst`). The top's setup margin in sign-off is thin (+0.4 ps, from
-the `hwb_ready` port to the writeback port's clock gate), and the top carries
+Release 1.0 carried three rows in `signoff/pending`: the front's setup of
+-3.7 ps on one output path under its own 16 fF output load, as the flow gate
+times it (sign-off's port budget, at 5 fF, read +8.5 ps), and the two
+partition targets above, each missed after three different attempts, with
+their best figures and causes. The head keeps only the two partition rows.
+The top's setup margin in Release 1.0's sign-off is thin (+0.4 ps, from the
+`hwb_ready` port to the writeback port's clock gate), and the top carries
 about 3,100 more hold buffers than before its clock trunk, on scan links
 between clock-gate subtrees (`runs/top-clock-structure.rst`).
+
+Head, trial builds of commit deaac1b's scripts (build E of the record The
+top and the ECO stage on changed partition views):
+
+| Figure | Target | Base | ECO revision |
+|---|---|---|---|
+| Flow gate setup at SS / hold at FF | >= 0 ps | slice +18.3 / +13.4, front +0.8 / +10.0, top +26.4 / +11.5 ps | slice +12.3 / +9.7, top +15.4 / +11.5 ps |
+| Sign-off timing checks, front (`--only timing`) | >= 0 ps | setup +5.2, hold +6.5 ps | front unchanged |
+| Flat timing between registers, setup SS / hold FF | >= 0 ps | +0.8 / +10.0 ps | +0.8 / +9.7 ps |
+| Clock arrival across levels, SS / FF | within 37 ps | 19.3 / 24.9 ps | 19.4 / 24.9 ps |
+| ECO instances added plus moved | <= 400 | - | slice 286, top 26 (the ECO stage's own count) |
+| Scan shift, four-state runs, targets | pass | pass | pass |
+| Whole sign-off run of the top, alone in the trial build | SIGNOFF PASS | 28 checks pass (setup +23.0, hold +10.4 ps, DRC on 392 windows, LVS); FAIL on levels and record, which need the partitions' own runs in the same build and compare with Release 1.0's recorded figures | TOPECO |
+
+A CI run of a clean clone of commit deaac1b repeated build E's layouts
+byte for byte at every level and at the ECO top. The slice and the ECO slice
+are byte-equal to Release 1.0's, and their whole runs there stand. The
+front has had no whole run in this state. The tops' whole runs above ran
+without the partitions' runs beside them, so their power and IR drop count
+the partitions only as their Liberty states them, and they are not
+sign-off; no `make signoff` has run on this state.
 
 ## Release 1.0
 
