@@ -35,7 +35,7 @@ Flat timing                     base +13.0 ps setup (SS) and +10.1 ps hold
                                 (FF) between registers; ECO revision -5.6 ps
                                 setup between registers (u_drain, the ECO's
                                 own logic)
-Scan shift, four-state, targets pass on both revisions (levels 20.0 ps apart
+Scan, four-state, targets       pass on both revisions (levels 20.0 ps apart
                                 at SS)
 ==============================  =============================================
 
