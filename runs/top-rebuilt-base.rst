@@ -188,6 +188,13 @@ with Release 1.0's recorded figures, so neither can pass in a run of the
 top alone. Without those runs the command counts the partitions' power only
 as their Liberty states it (21.6 mW in all, against 641.0 mW in Release
 1.0), so its IR drop of 0.34% is not comparable with the release's 0.67%.
+The ECO top's whole run on build E, from 00:31 to 02:15 on 2026-12-25,
+likewise alone, passed 26 checks (setup +21.6 ps, hold +10.2 ps, frozen,
+the goal of at most 400 ECO instances at 26, DRC on 392 windows, LVS) and
+failed power, IR drop and levels with "macro.report: there is no file
+build/signoff/rdm_slice.eco/report.json", its IR goal for want of that
+figure, and record against Release 1.0's figures (26 instances against 34,
+setup +21.6 ps against +0.3 ps).
 The front's and the ECO slice's whole runs were not repeated, since the ECO
 slice is byte-equal to Release 1.0's and the front changed only in its
 routed repair.

@@ -90,7 +90,7 @@ top and the ECO stage on changed partition views):
 | Clock arrival across levels, SS / FF | within 37 ps | 19.3 / 24.9 ps | 19.4 / 24.9 ps |
 | ECO instances added plus moved | <= 400 | - | slice 286, top 26 (the ECO stage's own count) |
 | Scan shift, four-state runs, targets | pass | pass | pass |
-| Whole sign-off run of the top, alone in the trial build | SIGNOFF PASS | 28 checks pass (setup +23.0, hold +10.4 ps, DRC on 392 windows, LVS); FAIL on levels and record, which need the partitions' own runs in the same build and compare with Release 1.0's recorded figures | TOPECO |
+| Whole sign-off run of the top, alone in the trial build | SIGNOFF PASS | 28 checks pass (setup +23.0, hold +10.4 ps, DRC on 392 windows, LVS); FAIL on levels and record, which need the partitions' own runs in the same build and compare with Release 1.0's recorded figures | 26 checks pass (setup +21.6, hold +10.2 ps, frozen, ECO instances 26 of 400, DRC, LVS); power, IR, levels and goals fail for want of the ECO slice's own run in the same build, record against Release 1.0's figures |
 
 A CI run of a clean clone of commit deaac1b repeated build E's layouts
 byte for byte at every level and at the ECO top. The slice and the ECO slice
