@@ -618,8 +618,8 @@ Mean clock arrival, top registers                    584 ps     373 ps
 Mean clock arrival, partitions' registers            566-587    364-384
 Spread of the levels' means (limit 37 ps)            20.9 ps    20.8 ps
 reg_clk registers against the west column's          +4.8 ps    +3.4 ps
-Derate and skew on the worst hld_ input path         71 ps      not read
-Derate and skew on the worst hwb_ output path        66 ps      not read
+Derate and skew on the worst ``hld_*`` input path    71 ps      not read
+Derate and skew on the worst ``hwb_*`` output path   66 ps      not read
 ===================================================  =========  =========
 
 The figures come from the run record Top clock structure, with the
