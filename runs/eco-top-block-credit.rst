@@ -80,21 +80,21 @@ The ECO top's whole sign-off run (``signoff run signoff/rdm_top.eco.toml
 
 The base column is the closure base top's whole run (06:46).
 
-==============================  ===========  ===========  ==============
-Figure (sign-off)               Base         ECO          Goal or limit
-==============================  ===========  ===========  ==============
-Cells added                     -            24
-Cells moved                     -            10
-Added plus moved                -            34           <= 400
-Cells resized                   -            31
-Cells removed                   -            6
-Setup, SS                       +0.4 ps      +0.3 ps     >= 0
-Hold, FF                        +11.3 ps     +11.3 ps     >= 0
-Static IR drop, worst rail      0.67%        0.67%        <= 2.25%
-Power, workload                 641.0 mW     641.1 mW
-Throughput, llr_in_per_cycle    15.984       15.984       >= 15.84
-Die area                        194,116 um2  194,116 um2  frozen outline
-==============================  ===========  ===========  ==============
+============================  ===========  ===========  ==============
+Figure (sign-off)             Base         ECO          Goal or limit
+============================  ===========  ===========  ==============
+Cells added                   -            24
+Cells moved                   -            10
+Added plus moved              -            34           <= 400
+Cells resized                 -            31
+Cells removed                 -            6
+Setup, SS                     +0.4 ps      +0.3 ps      >= 0
+Hold, FF                      +11.3 ps     +11.3 ps     >= 0
+Static IR drop, worst rail    0.67%        0.67%        <= 2.25%
+Power, workload               641.0 mW     641.1 mW
+Throughput, llr_in_per_cycle  15.984       15.984       >= 15.84
+Die area                      194,116 um2  194,116 um2  frozen outline
+============================  ===========  ===========  ==============
 
 The frozen check found ports, pin shapes, pin order, outline and the clock
 tree unchanged from the base's routed DEF. The changed netlist is proved

@@ -10,14 +10,14 @@ outputs and setup at the HARQ load inputs, and the levels' clocks stood
 levels were built again with ``make`` at 4 layout threads and signed off one
 after another with ``--record``, on 2026-12-24:
 
-=========  ===============  ========================================  ===============
-Level      Layout commit    Verdict                                   Started
-=========  ===============  ========================================  ===============
-rdm_slice  19782ad          SIGNOFF PASS, 27 passed                   00:33
-rdm_front  464c51e          SIGNOFF PASS, 27 passed                   01:01
-rdm_top    5d835a2          SIGNOFF FAIL, 28 passed, drc failed      01:59
-rdm_top    6d42580          SIGNOFF PASS, 29 passed                   06:46
-=========  ===============  ========================================  ===============
+=========  =============  ===================================  =======
+Level      Layout commit  Verdict                              Started
+=========  =============  ===================================  =======
+rdm_slice  19782ad        SIGNOFF PASS, 27 passed              00:33
+rdm_front  464c51e        SIGNOFF PASS, 27 passed              01:01
+rdm_top    5d835a2        SIGNOFF FAIL, 28 passed, drc failed  01:59
+rdm_top    6d42580        SIGNOFF PASS, 29 passed              06:46
+=========  =============  ===================================  =======
 
 These runs are not one ``make signoff`` from a clean checkout. The levels
 were built in one build folder while the flow changed, and each was signed

@@ -12,13 +12,13 @@ commits between change only the top's sign-off configuration, its shift
 constraints and the flat-timing script). Each run used ``--record``, which
 wrote ``runs/signoff.csv``.
 
-=========  ========================================  ==========================
-Level      Verdict                                   Run time
-=========  ========================================  ==========================
-rdm_slice  SIGNOFF PASS, 27 passed                   about 10 minutes
-rdm_front  SIGNOFF PASS, 27 passed                   about 12 minutes
-rdm_top    SIGNOFF FAIL, 26 passed, 3 failed        about 57 minutes, 44 in DRC
-=========  ========================================  ==========================
+=========  =================================  ===========================
+Level      Verdict                            Run time
+=========  =================================  ===========================
+rdm_slice  SIGNOFF PASS, 27 passed            about 10 minutes
+rdm_front  SIGNOFF PASS, 27 passed            about 12 minutes
+rdm_top    SIGNOFF FAIL, 26 passed, 3 failed  about 57 minutes, 44 in DRC
+=========  =================================  ===========================
 
 Partitions
 ----------

@@ -38,24 +38,24 @@ the top with the partitions' views, both on the flow's extraction; setup,
 hold, latency and port skew from `signoff run --only slack,clocks,electrical`
 (build/signoff/top.topclk3).
 
-=====================================================  ==============  ==============
-Figure                                                 Base top        Trunk and taps
-=====================================================  ==============  ==============
-Levels' spread at SS / FF (limit 37 ps)                47.1 / 39.6     20.9 / 20.8
-Top registers' mean clock arrival, SS / FF             636.9 / 387.2   584.4 / 372.9
-Partitions' means, SS                                  633.6-680.7     566.0-586.9
-reg_clk registers' mean, SS / FF                       676.5 / 393.0   587.4 / 363.3
-Worst hld_ input, flow extraction: derate+skew/setup  89.3 / +6.5     71.4 / +17.6
-Worst hwb_ output, flow extraction: derate+skew/setup  86.1 / +62.4    66.4 / +2.5
-Worst hld_ / hwb_ setup at SS, sign-off extraction     -19.9 / n.r.    +18.8 / +74.5
-Hold at FF on hld_ / hwb_, sign-off extraction         n.r.            +9.8 / +55.1
-Sign-off clock latency, SS                             718 (release)   596.4
-Sign-off setup SS / hold FF                            -19.9 / +4.7    +0.1 / +9.8
-Sign-off port skew, clock skew                         20.9 / n.r.     30.3 / 61.1
-Clock delay cells                                      35 BUFx4,       34 BUFx16f,
-                                                       96 BUFx2 pads   31 trims
-Hold buffers                                           10,705          13,816
-=====================================================  ==============  ==============
+======================================================  =============  ==============
+Figure                                                  Base top       Trunk and taps
+======================================================  =============  ==============
+Levels' spread at SS / FF (limit 37 ps)                 47.1 / 39.6    20.9 / 20.8
+Top registers' mean clock arrival, SS / FF              636.9 / 387.2  584.4 / 372.9
+Partitions' means, SS                                   633.6-680.7    566.0-586.9
+reg_clk registers' mean, SS / FF                        676.5 / 393.0  587.4 / 363.3
+Worst hld\_ input, flow extraction: derate+skew/setup   89.3 / +6.5    71.4 / +17.6
+Worst hwb\_ output, flow extraction: derate+skew/setup  86.1 / +62.4   66.4 / +2.5
+Worst hld\_ / hwb\_ setup at SS, sign-off extraction    -19.9 / n.r.   +18.8 / +74.5
+Hold at FF on hld\_ / hwb\_, sign-off extraction        n.r.           +9.8 / +55.1
+Sign-off clock latency, SS                              718 (release)  596.4
+Sign-off setup SS / hold FF                             -19.9 / +4.7   +0.1 / +9.8
+Sign-off port skew, clock skew                          20.9 / n.r.    30.3 / 61.1
+Clock delay cells                                       35 BUFx4,      34 BUFx16f,
+                                                        96 BUFx2 pads  31 trims
+Hold buffers                                            10,705         13,816
+======================================================  =============  ==============
 
 The latency fell by about 50 ps and not more, because the top still waits for
 the partitions' insertion (296 to 315 ps at SS in these partitions). The
@@ -65,10 +65,10 @@ register hangs from the front's tap: the taps' levels on the extracted
 layout spread over 20 ps (571.0 to 590.6 ps at SS), where the placement
 estimate that the alignment uses had them within 8 ps. The slice1 tap, which
 carries 8,481 registers behind the writeback FIFO's clock gates, stands 20 ps
-late at both corners. In the flow's extraction the hwb_ outputs lost their
+late at both corners. In the flow's extraction the hwb\_ outputs lost their
 base margin, because their port registers hang from that tap and gained hold
 cells (386 on outputs); sign-off's extraction picks another reference
-register, nearer the hwb_ port registers, and reads +74.5 ps there. The
+register, nearer the hwb\_ port registers, and reads +74.5 ps there. The
 release row of the table is the release run's sign-off ("n.r.": not read).
 
 Hold cells rose by 3,111: 1,010 on scan inputs, 1,380 on data inputs and the

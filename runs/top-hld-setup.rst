@@ -32,12 +32,12 @@ register 27 ps, and the input buffer gives 12 ps of it.
 =====================================  ===============  ===============
 Figure (sign-off timing, SS / FF)      Release          Trunk and taps
 =====================================  ===============  ===============
-Worst hld_ setup, SS                   -19.9 ps         +18.8 ps
-Failing hld_ endpoints                 240              0
+Worst hld\_ setup, SS                  -19.9 ps         +18.8 ps
+Failing hld\_ endpoints                240              0
 Derates and skew, worst path, SS       86 ps            70.6 ps
-Worst hld_ hold, FF                    not read         +9.8 ps
+Worst hld\_ hold, FF                   not read         +9.8 ps
 Cells between pin and register         not read         6 (mean 5.96)
-Worst hwb_ setup, SS                   not read         +74.5 ps
+Worst hwb\_ setup, SS                  not read         +74.5 ps
 =====================================  ===============  ===============
 
 The rest of the derate goes with the partitions' insertion, which the top

@@ -57,17 +57,17 @@ report (1 track after the first pass).
 Figures of the last routed top (17:50; flow's extraction, single-corner timing with the functional
 SDC as sign-off reads it):
 
-========================================  =====================================
-Figure                                    Value
-========================================  =====================================
-Cells without taps and fill               40,040 (4,713 hold buffers)
-SLVT                                      2.6%
+=========================================  ====================================
+Figure                                     Value
+=========================================  ====================================
+Cells without taps and fill                40,040 (4,713 hold buffers)
+SLVT                                       2.6%
 Utilization (the flow's, with partitions)  64%
-Wire length                               869,412 um
-Router DRC                                0
-Setup at SS                               -31.4 ps, TNS -197 ps (11 endpoints)
-Hold at SS and FF                         +25.5 ps, +5.0 ps
-========================================  =====================================
+Wire length                                869,412 um
+Router DRC                                 0
+Setup at SS                                -31.4 ps, TNS -197 ps (11 endpoints)
+Hold at SS and FF                          +25.5 ps, +5.0 ps
+=========================================  ====================================
 
 The setup misses are all status counters in ``u_status``, whose clear comes from the register file on
 reg_clk. Hold repair at FF put its buffers on the shared clear net, so the long paths into the counters
