@@ -784,6 +784,28 @@ module rdm_tb;
     check_registers("after limited-buffer rate matching");
   endtask
 
+  // Qm 6 code blocks well above the front's limit at full rate. Rows of 381 LLRs end inside a
+  // buffer word, so each code block ends with a flush of boundary words while the next one starts.
+  task automatic run_front_pace();
+    rdm_stimulus stimulus;
+    int e;
+    int base;
+    real rate;
+    e = 2286;
+    base = llr_accept_cycle.size();
+    stimulus = new();
+    for (int i = 0; i < 16; i++)
+      stimulus.add(make_desc(e, 6, i % 4, 1, 36, 1800, 0, 1, 60 + i % 8, 0));
+    stimulus.close();
+    start_stimulus(stimulus);
+    wait_idle(30000);
+    rate = intake_rate(base + stimulus.cb_first_beat[3], base + stimulus.beats.size() - 1);
+    $display("rdm_tb: Qm 6 code blocks of E %0d, intake %0.3f LLRs per cycle from the fourth code block", e, rate);
+    if (rate < 15.84)
+      fail($sformatf("intake of %0.3f LLRs per cycle for Qm 6 code blocks of E %0d, below 99%% of 16", rate, e));
+    check_registers("after Qm 6 code blocks at full rate");
+  endtask
+
   // Small code blocks back to back on adjacent slices
   task automatic run_back_to_back();
     rdm_stimulus stimulus;
@@ -1883,7 +1905,7 @@ module rdm_tb;
       "workload":      run_workload();
       "qm_sweep":      run_qm_sweep();
       "small_buffers": run_small_buffers();
-      "lbrm":          run_lbrm();
+      "lbrm":          begin run_lbrm(); run_front_pace(); end
       "back_to_back":  run_back_to_back();
       "backpressure":  run_backpressure();
       "core_reset":    run_core_reset();
