@@ -452,6 +452,10 @@ E >= 13,056. The specification gives the per-code-block overhead. Smaller
 code blocks, and circular buffers with fewer than 32 non-filler positions
 that E visits many times, are accepted at a lower rate.
 
+Each code block costs the front about one cycle beyond E / 16, or 1.6
+cycles when it starts inside a beat, so 99% of the demapper's rate needs E
+of about 1,600, or about 2,600 for code blocks that start inside a beat.
+
 Registers
 ---------
 

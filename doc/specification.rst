@@ -1106,6 +1106,13 @@ blocks are accepted at a lower rate, and the top's ``llr_ready`` throttles
 the demapper. The example of the review (BG2, Zc 15, Ncb 750, bound 400)
 lies below this limit.
 
+This estimate leaves out one cycle per code block that the front spends
+beyond E / 16 when E is a multiple of 16, and about 1.6 cycles when code
+blocks start inside a beat, as measured on the RTL (run record Surviving
+mutants and the front's pace). The intake is then 16 E / (E + 16) LLRs
+per cycle at best, and 99% of the demapper's rate is reached from about
+E = 1,600 for aligned code blocks and about 2,600 for unaligned ones.
+
 Buffers with few non-filler positions and many repetitions are a separate
 case. There A grows with the number of passes, and a code block with
 ``Ncb - F`` below 32 positions can take more accumulate cycles than E / 4

@@ -69,3 +69,7 @@ sign-off command's timing checks alone (``--only timing``) for the front
 of the routed repair, and the flow gate's figures for the tops (the band's
 top fails it); the record The top and the ECO stage on changed partition
 views has them.
+
+The testbench's runs against surviving mutants, and the intake that they
+measured below the documented limit, are in ``bench-survivors.rst``. They
+change no layout, so the table has no row for them.
