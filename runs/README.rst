@@ -50,6 +50,11 @@ Band in the flow (57e6a86)      rdm_top      final      -14.4      -1,652.6  +8.
 Routed repair reads SDC         rdm_front    final      +5.2       0         +6.5 FF   1,667     0           23,686; partitions-output-load.rst
 Routed repair reads SDC         rdm_top      final      +26.4      0         +11.5 FF  n.r.      0           194,116; top-rebuilt-base.rst
 Routed repair reads SDC         rdm_top      eco        +15.4      0         +11.5 FF  n.r.      0           194,116; top-rebuilt-base.rst
+Release 1.1 run                 rdm_slice    final      +22.0      0         +13.2 FF  873       0           22,867; release-1.1.rst
+Release 1.1 run                 rdm_front    final      +5.2       0         +6.5 FF   1,667     0           23,686; release-1.1.rst
+Release 1.1 run                 rdm_top      final      +23.0      0         +10.4 FF  n.r.      0           194,116; release-1.1.rst
+Release 1.1 run                 rdm_slice    eco        +18.7      0         +8.5 FF   0         0           22,867; release-1.1.rst
+Release 1.1 run                 rdm_top      eco        +21.6      0         +10.2 FF  0         0           194,116; release-1.1.rst
 ==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
@@ -62,7 +67,7 @@ in every run. The release run's TNS is the sign-off figure summed over the
 runs for the partitions and the last top, and ``--only slack,electrical``
 runs otherwise; the ECO rows give the ECO revision's whole runs, on the
 closure layouts. ``signoff.csv`` and the layout picture
-``rdm_top-routed.png`` now come from the closure runs.
+``rdm_top-routed.png`` now come from the Release 1.1 run.
 The rows of the band in the flow and of the routed repair that reads the
 constraints give the whole sign-off run of the front for the band, the
 sign-off command's timing checks alone (``--only timing``) for the front

@@ -1,17 +1,17 @@
 name,figure,value
 rdm_front,bench_llr_in_per_cycle,15.984
-rdm_front,cell_area_um2,7763.47
+rdm_front,cell_area_um2,7762.23
 rdm_front,core_area_um2,23001.2
 rdm_front,die_area_um2,23686.4
 rdm_front,excepted_endpoints,0
 rdm_front,exceptions,2
-rdm_front,hold_slack_ns,0.006525
+rdm_front,hold_slack_ns,0.006531
 rdm_front,period_ns,0.7407
-rdm_front,power_mw,128.804
-rdm_front,setup_slack_ns,0.008476
+rdm_front,power_mw,128.79
+rdm_front,setup_slack_ns,0.005175
 rdm_front,synth_cells,31055
 rdm_front,timed_endpoints,52494
-rdm_front,wire_length_um,546284
+rdm_front,wire_length_um,546318
 rdm_slice,bench_llr_in_per_cycle,15.984
 rdm_slice,cell_area_um2,7516.38
 rdm_slice,core_area_um2,22191
@@ -40,31 +40,31 @@ rdm_slice.eco,synth_cells,29404
 rdm_slice.eco,timed_endpoints,52940
 rdm_slice.eco,wire_length_um,512534
 rdm_top,bench_llr_in_per_cycle,15.984
-rdm_top,cell_area_um2,7249.56
+rdm_top,cell_area_um2,7298.22
 rdm_top,core_area_um2,192014
 rdm_top,die_area_um2,194116
 rdm_top,excepted_endpoints,52
 rdm_top,exceptions,6
-rdm_top,hold_slack_ns,0.011265
+rdm_top,hold_slack_ns,0.010444
 rdm_top,multicycles,3
 rdm_top,period_ns,0.7407
-rdm_top,power_mw,641.023
-rdm_top,setup_slack_ns,0.000396
+rdm_top,power_mw,640.909
+rdm_top,setup_slack_ns,0.022957
 rdm_top,synth_cells,26848
 rdm_top,timed_endpoints,57162
-rdm_top,wire_length_um,776773
+rdm_top,wire_length_um,778395
 rdm_top.eco,bench_llr_in_per_cycle,15.984
-rdm_top.eco,cell_area_um2,7251.47
+rdm_top.eco,cell_area_um2,7300.18
 rdm_top.eco,core_area_um2,192014
 rdm_top.eco,die_area_um2,194116
-rdm_top.eco,eco_instances,34
+rdm_top.eco,eco_instances,26
 rdm_top.eco,excepted_endpoints,52
 rdm_top.eco,exceptions,6
-rdm_top.eco,hold_slack_ns,0.011265
+rdm_top.eco,hold_slack_ns,0.010205
 rdm_top.eco,multicycles,3
 rdm_top.eco,period_ns,0.7407
-rdm_top.eco,power_mw,641.096
-rdm_top.eco,setup_slack_ns,0.000274
+rdm_top.eco,power_mw,640.982
+rdm_top.eco,setup_slack_ns,0.021579
 rdm_top.eco,synth_cells,26906
 rdm_top.eco,timed_endpoints,57162
-rdm_top.eco,wire_length_um,777755
+rdm_top.eco,wire_length_um,779242
