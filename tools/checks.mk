@@ -156,7 +156,7 @@ gate_views_rdm_top = $(foreach b,rdm_front rdm_slice,$(abspath $(call check_pnr,
 gate_drc = $(call check_pnr,$(1))/reports/asap7/$(1)/base/5_route_drc.rpt
 
 # An ECO layout writes no router report, so the gate reads the routing runs in its log,
-# and judges its slack under the ECO configuration's name in signoff/pending
+# and judges its slack under the ECO configuration's name in tb/pending
 gate_router = $(if $(call check_eco,$(1)),$(call check_pnr,$(1))/eco.log,$(call gate_drc,$(1)))
 gate_router_copy = $(GATE_DIR)/$(1)/$(if $(call check_eco,$(1)),route.log,route_drc.rpt)
 gate_router_args = $(if $(call check_eco,$(1)),--route-log,--drc-report) $(call gate_router_copy,$(1))
