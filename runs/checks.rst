@@ -138,7 +138,7 @@ Condition                       Fails on
                                 with the database), or in the router's check of the final database
                                 (``drt::check_drc``)
 ``slack``                       negative setup or hold slack at either corner in either mode, unless
-                                ``signoff/pending`` has a row ``LEVEL:slack`` or
+                                ``tb/pending`` has a row ``LEVEL:slack`` or
                                 ``LEVEL:slack:CHECK/MODE/CORNER`` (``*`` allowed) for it
 ``extraction``                  an extraction that stops on faults of the layout; slack is then
                                 taken from placement estimates and judged as failed
@@ -376,7 +376,7 @@ Bench of ``targets``        ``tb/``                             ``build/eco/src/
 Scan netlist stage          ``placed`` (``SCAN_STAGE``)         ``final``, the only database of an ECO
 Router violations           the flow's ``5_route_drc.rpt``      the routing runs in ``eco.log``
 Starting utilization        each partition's ``floorplan.def``  the base's, which the ECO keeps
-Key in ``signoff/pending``  ``LEVEL``                           ``rdm_slice.eco``, ``rdm_top.eco``
+Key in ``tb/pending``  ``LEVEL``                           ``rdm_slice.eco``, ``rdm_top.eco``
 ==========================  ==================================  ============================================
 
 The ECO layout places and routes its change in one session, which writes no router report. The gate

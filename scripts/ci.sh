@@ -19,18 +19,18 @@ signoff_quick() {
   signoff run "signoff/$level.toml" --only "$groups" -j "$SIGNOFF_JOBS" --out "build/signoff/$level.ci"
 }
 
-# Run one of the project's own checks; a miss passes only while signoff/pending lists its key
+# Run one of the project's own checks; a miss passes only while tb/pending lists its key
 own_check() {
   local key=$1
   shift
   if make "$@"; then
     return 0
   fi
-  if grep -q "^$key " signoff/pending; then
-    echo "ci: $key fails and is listed in signoff/pending: $(grep "^$key " signoff/pending)"
+  if grep -q "^$key " tb/pending; then
+    echo "ci: $key fails and is listed in tb/pending: $(grep "^$key " tb/pending)"
     return 0
   fi
-  echo "ci: $key fails and signoff/pending does not list it"
+  echo "ci: $key fails and tb/pending does not list it"
   return 1
 }
 

@@ -114,7 +114,7 @@ def main():
     router = parser.add_mutually_exclusive_group(required=True)
     router.add_argument("--drc-report", help="the router's own report")
     router.add_argument("--route-log", help="the log of an ECO layout's routing runs")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
     level = args.level
     modes = args.modes.split()

@@ -67,7 +67,7 @@ the ECO slice are byte-equal to Release 1.0's and repeat its figures.
 | Clock insertion in the partitions | about 220 ps at SS (the plan's figure) | slice 266.9 ps mean register arrival (LVT); missed after three attempts, best 256.0 ps | as base | `runs/partitions-clock-insertion.rst` |
 | Global-route overflow | zero at every level | slice 873, front 1,667 tracks (cleared by the detailed router); missed after three attempts, best trials 796 and 551 | as base | `runs/partitions-overflow.rst` |
 
-`signoff/pending` holds two rows, the two partition targets above, each
+`tb/pending` (the one list of open items that the sign-off lock allows beside the locked testbench) holds two rows, the two partition targets above, each
 missed after three different attempts, with their best figures and causes.
 The front's flow-gate setup passes with 0.8 ps to spare, because its routed
 repair stops at zero slack against the port budget. The top carries about
@@ -98,7 +98,7 @@ The release run (`make signoff` from a clean checkout of commit 7516320 at
 4 layout threads, 02:49 to 07:25 on 2026-12-25) gives SIGNOFF PASS at every
 level of both revisions, and every own check passes on both
 (`runs/release-1.1.rst`, figures in `runs/signoff.csv`). The release
-carries the two open partition targets above, which `signoff/pending`
+carries the two open partition targets above, which `tb/pending`
 lists with their figures and causes. Release 1.0 (commit b6d79fe,
 `runs/release-1.0.rst`) had the same RTL and a third pending row, the
 front's flow-gate setup.
