@@ -134,6 +134,24 @@ views-eco-layouts:
 	  [ -s $$file ] || { echo "views-eco: no ECO layout $${file#$(CURDIR)/}"; missing=1; }; \
 	done; [ $$missing -eq 0 ] || { echo "views-eco: build the ECO revision's layouts first, or run make views-base for the base revision alone"; exit 1; }
 
+# Hold cells that end at scan flops' SI pins, counted in each level's final
+# netlist of the revision (scripts/hold_cells.py says how): at most a fifth of
+# Release 1.1's counts by the same script (slice 7,027, front 6,906, top 8,447)
+HOLD_SI_LIMITS := rdm_slice=1405 rdm_front=1381 rdm_top=1689
+
+.PHONY: hold-cells hold-cells-bad
+hold-cells:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/hold_cells.py $(foreach l,$(LEVELS),$(call check_pnr,$(l))/final.v) \
+	  $(addprefix --limit ,$(HOLD_SI_LIMITS)) > $(CHECKS_DIR)/hold_cells.txt; status=$$?; \
+	  cat $(CHECKS_DIR)/hold_cells.txt; exit $$status
+
+# Expect the count to refuse a netlist whose shift link carries hold cells
+hold-cells-bad:
+	@if python3 scripts/hold_cells.py tests/cases/hold_cells_bad/netlist.v --limit rdm_slice=1; then \
+	  echo "hold-cells-bad: the check passed a netlist over its limit"; exit 1; fi; \
+	  echo "hold-cells-bad: refused as expected"
+
 # Checks of every landing
 ci:
 	scripts/ci.sh

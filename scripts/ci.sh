@@ -88,6 +88,7 @@ GATE_DONE="-o gate-sessions-rdm_slice -o gate-sessions-rdm_front -o gate-session
 step flat_timing gate_rdm_slice gate_rdm_front gate_rdm_top -- own_check flat_timing $GATE_DONE flat-timing
 step targets flat_timing scan_rdm_top -- own_check targets targets
 step checks_bad flat_timing scan_rdm_top -- make -k $GATE_DONE flat-timing-bad targets-bad
+step hold_cells layout_rdm_slice layout_rdm_front layout_rdm_top -- own_check hold-cells hold-cells hold-cells-bad
 
 wait
 

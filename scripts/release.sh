@@ -52,7 +52,7 @@ step signoff_rdm_top signoff_rdm_slice.eco layout_rdm_top eco_rdm_top -- whole_r
 step signoff_rdm_top.eco signoff_rdm_top eco_rdm_top -- whole_run rdm_top.eco
 
 # Own checks of each revision, one revision at a time, beside the runs
-OWN="flow-gate flat-timing scan-sim xprop xprop-netlist targets SCAN_STAGE=final"
+OWN="flow-gate flat-timing scan-sim xprop xprop-netlist targets hold-cells SCAN_STAGE=final"
 step checks_base layout_rdm_top eco_rdm_top -- make -k $OWN
 step checks_eco checks_base eco_rdm_top -- make -k $OWN REVISION=eco
 
