@@ -22,7 +22,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and put in clock-tree order once the tree is built"
 
 # Pin budgets. Every pin is registered inside the partition and again at the top's tap.
 [[timing.port]]

@@ -42,7 +42,7 @@ report = "build/signoff/rdm_slice.eco/report.json"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and put in clock-tree order once the tree is built"
 
 [[allow]]
 what = "unread_input"

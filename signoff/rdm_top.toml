@@ -38,7 +38,7 @@ lib = { slow = "build/rdm_slice/pnr/views/rdm_slice_slow.lib", typical = "build/
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and put in clock-tree order once the tree is built"
 
 [[allow]]
 what = "unread_input"

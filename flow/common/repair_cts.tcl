@@ -7,6 +7,10 @@ read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order each scan chain along the tree before any repair sees the shift links
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement

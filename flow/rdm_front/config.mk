@@ -49,5 +49,10 @@ export CTS_CLUSTER_SIZE       = 40
 export CTS_CLUSTER_DIAMETER   = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/repair_cts.tcl
+# Put the scan chains in clock-tree order tile by tile (32 um), since the
+# front's gated groups interleave: walking each subtree whole lengthened the
+# chains from 41 to 65 mm, raised the first global route's overflow to 2,989
+# tracks and moved the port registers' clock by 46 ps (runs/scan-chain-order.rst)
+export SCAN_ORDER_TILE        = 32
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
