@@ -35,8 +35,15 @@ PNR_FLOW_VARS_rdm_top := PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/pnr_top_re
 # a front output 15.5 ps and the top's HARQ load inputs 20.6 ps better than
 # the gate did. The slice's routed repair and gate agree (+18.3 ps), and its
 # layout is kept as it is.
+#
+# The front also aims for 5 ps of setup on the routed wires, as the top does:
+# with its chains in clock-tree order its repair stopped at +1.4 ps and
+# sign-off read +1.8 ps on an internal path of the descriptor unit, where
+# Release 1.1 read +5.2 ps; with the margin the flow reads +13.4 ps
+# (runs/scan-chain-order.rst).
 PNR_FLOW_VARS_rdm_slice := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl
-PNR_FLOW_VARS_rdm_front := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl ROUTED_READ_SDC=1
+PNR_FLOW_VARS_rdm_front := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl ROUTED_READ_SDC=1 \
+	ROUTED_SETUP_MARGIN=5
 
 pnr_make = $(MAKE) --no-print-directory -f $(PNR_FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \

@@ -1,5 +1,9 @@
 # Timing repair on the routed wires
 
+# First grow the drivers of clock nets whose slew comes near the limit, which
+# laypnr's repair leaves alone, so that the repair below sees the new clock
+source [file join [file dirname [info script]] pnr_clock_slew_guard.tcl]
+
 # Repair setup and hold again on extracted parasitics, at both corners
 #
 # Hold repaired to 10 ps on placement estimates came out at 0.5 ps in sign-off,
