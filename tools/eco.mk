@@ -42,7 +42,10 @@ eco-synth: $(addprefix eco-synth-,$(ECO_LEVELS))
 eco-layout: eco-layout-rdm_slice eco-layout-rdm_top
 
 # Copy the sources and apply the patches, whenever a source or a patch changes
-$(eval $(call content_stamp,$(ECO_DIR)/stamps/src.sha,$(ECO_PATCHES) $(shell find rtl tb designs constraints -type f | sort)))
+#
+# tb/pending, the list of open items, is no source: a new row there made the
+# whole ECO revision build again.
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/src.sha,$(ECO_PATCHES) $(shell find rtl tb designs constraints -type f ! -path tb/pending | sort)))
 
 $(ECO_SRC)/patched: $(ECO_DIR)/stamps/src.sha
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
