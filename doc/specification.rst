@@ -702,7 +702,13 @@ run at their periods. In ``shift``, ``scan_en`` is high and ``scan_clk``
 (200 MHz) is applied to both clock ports.
 
 Flops are swapped to SDFH scan flops after the floorplan and stitched by
-location after the first global placement. ASAP7's SDFH has only an
+location after the first global placement. Once the clock tree is built,
+and before any timing repair, each chain keeps its flops and is stitched
+again in the order of a walk down its clock tree, so that consecutive flops
+share their clock path down to the same leaf or clock gate wherever the
+chain's route allows (the front walks tile by tile over 32 um squares); a
+link whose flops part near the root needs hold padding that a link inside
+one leaf does not. ASAP7's SDFH has only an
 inverted output, so chains may invert. A chain stays inside one level and
 one clock: the front and each slice have two ``clk`` chains of equal length,
 and the top has two ``clk`` chains of equal length and one ``reg_clk``
@@ -715,8 +721,9 @@ chain changes clock. ``scan_en`` gets its own buffer tree. At placement the
 slice's chains hold 6,179 and 6,180 flops, the front's 6,138 and 6,139, and
 the top's 6,382 and 6,383 on ``clk`` and 60 on ``reg_clk``, so one load takes
 6,383 cycles of 5 ns (32 us). No chain of the top may be more than 5% longer
-than the longest chain of a partition. Each level has its chains start and
-end at the edge of its scan ports.
+than the longest chain of a partition. Each chain starts at the flop
+nearest its ``scan_in`` pin; its last flop, where the walk ends, drives the
+``scan_out`` pin's buffer.
 
 Clock gates are ICG cells behind the ``rdm_icg`` wrapper, with the test
 enable on ``scan_en`` so that every gate is open in shift. The RTL
