@@ -55,6 +55,13 @@ Release 1.1 run                 rdm_front    final      +5.2       0         +6.
 Release 1.1 run                 rdm_top      final      +23.0      0         +10.4 FF  n.r.      0           194,116; release-1.1.rst
 Release 1.1 run                 rdm_slice    eco        +18.7      0         +8.5 FF   0         0           22,867; release-1.1.rst
 Release 1.1 run                 rdm_top      eco        +21.6      0         +10.2 FF  0         0           194,116; release-1.1.rst
+Chain order per chain (trial)   rdm_slice    route      +18.3      0         +10.3     839       0           scan-chain-order.rst
+Chain order, whole walk (tr.)   rdm_front    final      +28.1      0         +9.8 FF   2,989     0           scan-chain-order.rst
+Chain order, 32 um tiles (tr.)  rdm_front    final      +1.8       0         +8.8 FF   1,453     0           scan-chain-order.rst
+Scan order build (b6b9c64)      rdm_slice    final      +22.5      0         +10.0 FF  1,092     0           22,867; scan-chain-order.rst
+Scan order build (b6b9c64)      rdm_front    final      +13.6      0         +8.8 FF   1,453     0           23,686; scan-chain-order.rst
+Scan order build (b6b9c64)      rdm_top      final      +13.2      0         +11.7 FF  9         0           194,116; scan-chain-order.rst
+Scan order build (b6b9c64)      rdm_slice    eco        +21.0      0         +10.0 FF  2         0           22,867; scan-chain-order.rst
 ==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
@@ -66,14 +73,20 @@ in every run. The release run's TNS is the sign-off figure summed over the
 240 failing endpoints. The closure rows of 2026-12-24 give whole sign-off
 runs for the partitions and the last top, and ``--only slack,electrical``
 runs otherwise; the ECO rows give the ECO revision's whole runs, on the
-closure layouts. ``signoff.csv`` and the layout picture
-``rdm_top-routed.png`` now come from the Release 1.1 run.
+closure layouts. The layout picture ``rdm_top-routed.png`` comes from the
+Release 1.1 run.
 The rows of the band in the flow and of the routed repair that reads the
 constraints give the whole sign-off run of the front for the band, the
 sign-off command's timing checks alone (``--only timing``) for the front
 of the routed repair, and the flow gate's figures for the tops (the band's
 top fails it); the record The top and the ECO stage on changed partition
 views has them.
+
+The scan-order rows give the flow's figures for the slice trial, the
+sign-off command's timing checks alone (``--only timing``) for the two front
+trials, and whole sign-off runs with ``--record`` for the build of commit
+b6b9c64, a trial of Release 1.2's flow that is not its release run;
+``signoff.csv`` now holds that build's figures (``scan-chain-order.rst``).
 
 The testbench's runs against surviving mutants, and the intake that they
 measured below the documented limit, are in ``bench-survivors.rst``. They

@@ -1,58 +1,58 @@
 name,figure,value
 rdm_front,bench_llr_in_per_cycle,15.984
-rdm_front,cell_area_um2,7762.23
+rdm_front,cell_area_um2,7423.61
 rdm_front,core_area_um2,23001.2
 rdm_front,die_area_um2,23686.4
 rdm_front,excepted_endpoints,0
 rdm_front,exceptions,2
-rdm_front,hold_slack_ns,0.006531
+rdm_front,hold_slack_ns,0.008847
 rdm_front,period_ns,0.7407
-rdm_front,power_mw,128.79
-rdm_front,setup_slack_ns,0.005175
+rdm_front,power_mw,128.847
+rdm_front,setup_slack_ns,0.013627
 rdm_front,synth_cells,31055
 rdm_front,timed_endpoints,52494
-rdm_front,wire_length_um,546318
+rdm_front,wire_length_um,575629
 rdm_slice,bench_llr_in_per_cycle,15.984
-rdm_slice,cell_area_um2,7516.38
+rdm_slice,cell_area_um2,7050.86
 rdm_slice,core_area_um2,22191
 rdm_slice,die_area_um2,22867.4
 rdm_slice,excepted_endpoints,0
 rdm_slice,exceptions,2
-rdm_slice,hold_slack_ns,0.01323
+rdm_slice,hold_slack_ns,0.009976
 rdm_slice,period_ns,0.7407
-rdm_slice,power_mw,122.623
-rdm_slice,setup_slack_ns,0.021994
+rdm_slice,power_mw,122.579
+rdm_slice,setup_slack_ns,0.022532
 rdm_slice,synth_cells,29132
 rdm_slice,timed_endpoints,52940
-rdm_slice,wire_length_um,510986
+rdm_slice,wire_length_um,520784
 rdm_slice.eco,bench_llr_in_per_cycle,15.984
-rdm_slice.eco,cell_area_um2,7534.33
+rdm_slice.eco,cell_area_um2,7069.07
 rdm_slice.eco,core_area_um2,22191
 rdm_slice.eco,die_area_um2,22867.4
-rdm_slice.eco,eco_instances,286
+rdm_slice.eco,eco_instances,287
 rdm_slice.eco,excepted_endpoints,0
 rdm_slice.eco,exceptions,2
-rdm_slice.eco,hold_slack_ns,0.008545
+rdm_slice.eco,hold_slack_ns,0.009976
 rdm_slice.eco,period_ns,0.7407
-rdm_slice.eco,power_mw,122.645
-rdm_slice.eco,setup_slack_ns,0.018718
+rdm_slice.eco,power_mw,122.6
+rdm_slice.eco,setup_slack_ns,0.020993
 rdm_slice.eco,synth_cells,29404
 rdm_slice.eco,timed_endpoints,52940
-rdm_slice.eco,wire_length_um,512534
+rdm_slice.eco,wire_length_um,522106
 rdm_top,bench_llr_in_per_cycle,15.984
-rdm_top,cell_area_um2,7298.22
+rdm_top,cell_area_um2,6846.43
 rdm_top,core_area_um2,192014
 rdm_top,die_area_um2,194116
 rdm_top,excepted_endpoints,52
 rdm_top,exceptions,6
-rdm_top,hold_slack_ns,0.010444
+rdm_top,hold_slack_ns,0.011698
 rdm_top,multicycles,3
 rdm_top,period_ns,0.7407
-rdm_top,power_mw,640.909
-rdm_top,setup_slack_ns,0.022957
+rdm_top,power_mw,641.07
+rdm_top,setup_slack_ns,0.013181
 rdm_top,synth_cells,26848
 rdm_top,timed_endpoints,57162
-rdm_top,wire_length_um,778395
+rdm_top,wire_length_um,794286
 rdm_top.eco,bench_llr_in_per_cycle,15.984
 rdm_top.eco,cell_area_um2,7300.18
 rdm_top.eco,core_area_um2,192014
