@@ -86,7 +86,9 @@ The scan-order rows give the flow's figures for the slice trial, the
 sign-off command's timing checks alone (``--only timing``) for the two front
 trials, and whole sign-off runs with ``--record`` for the build of commit
 b6b9c64, a trial of Release 1.2's flow that is not its release run;
-``signoff.csv`` now holds that build's figures (``scan-chain-order.rst``).
+``signoff.csv`` now holds that build's figures for the slice, front, top
+and ECO slice, and still Release 1.1's for the ECO top, which had no whole
+run (``scan-chain-order.rst``).
 
 The testbench's runs against surviving mutants, and the intake that they
 measured below the documented limit, are in ``bench-survivors.rst``. They

@@ -10,8 +10,68 @@ copies of the combining slice `rdm_slice`, with 80 fakeram_256x64 SRAMs.
 
 <img src="runs/rdm_top-routed.png" width="640" alt="Routed top level: u_front and u_slice0 to u_slice3 above the spine strip along the south edge">
 
-Every level of both revisions gives SIGNOFF PASS in the release run of
-Release 1.1: one `make signoff` from a clean checkout of commit 7516320 at
+## Release 1.2, in progress: hold padding off the scan shift paths
+
+Release 1.2 changes the flow, not the RTL, the interface, the floorplans or
+the outline. Once each level's clock tree is built, and before any timing
+repair, every scan chain is stitched again along a walk down its clock tree,
+so that consecutive flops share their clock path down to the same leaf or
+clock gate (`flow/common/scan_order.tcl`; the front walks tile by tile over
+32 um squares). The chains keep their number, ports, pins, lengths and the
+top's pin order. On the routed wires a clock slew guard grows the driver of
+any clock net over 300 ps before the routed repair (`tools/`), and the
+front's routed repair aims for 5 ps of setup. The diagnosis, the trials and
+the figures are in `runs/scan-chain-order.rst`. The testbench is held fixed:
+`tb/` is locked, and `tb/pending` is the one list of open items.
+
+Status: the release run, one `make signoff` from a clean checkout, has not
+been run yet, so Release 1.1 below stays the signed-off release. The figures
+here are from a trial build, `make` of commit b6b9c64 in an empty build
+folder at 4 layout threads (2026-12-25, 12:01 to 12:19): whole sign-off runs
+with `--record` of its slice (SIGNOFF PASS, 12:10), front (SIGNOFF PASS,
+12:48), top (SIGNOFF PASS, 13:14) and ECO slice (SIGNOFF PASS, 14:45,
+after its first run was lost), runs of the ECO top's checks in parts
+without DRC: lock to rtl, equivalence, LVS, routing, gatesim, mutants
+(29 of 30, 18 of 20 in control), slack, electrical and clocks pass; its
+power, IR drop and levels checks had no verdict by the end of the session,
+since the ECO slice's run, which they read, was being made again, and the own checks on both revisions (all
+pass, hold-cell count included).
+
+Before (Release 1.1 run) and after (trial build), per level:
+
+| Level | Hold cells at SI pins | All hold cells | Standard-cell area (um2) | Power at the workload | First global route overflow (tracks) | Setup SS / hold FF at sign-off |
+|---|---|---|---|---|---|---|
+| rdm_slice | 7,027 -> 62 | 10,336 -> 3,663 | 7,516 -> 7,051 | 122.6 -> 122.6 mW | 873 -> 1,092 | +22.0 / +13.2 -> +22.5 / +10.0 ps |
+| rdm_front | 6,906 -> 1,274 | 8,887 -> 4,257 | 7,762 -> 7,424 | 128.8 -> 128.9 mW | 1,667 -> 1,453 | +5.2 / +6.5 -> +13.6 / +8.8 ps |
+| rdm_top | 8,447 -> 110 | 11,797 -> 3,431 | 7,298 -> 6,846 | 640.9 -> 641.1 mW | 3 -> 9 | +23.0 / +10.4 -> +13.2 / +11.7 ps |
+| ECO slice | 7,027 -> 62 | 10,329 -> 3,653 | 7,534 -> 7,069 | 122.6 -> 122.6 mW | as base | +18.7 / +8.5 -> +21.0 / +10.0 ps |
+| ECO top | 8,447 -> 110 | 11,797 -> 3,431 | 7,300 -> 6,849 | not measured (run unfinished) | as base | +21.6 / +10.2 -> +13.6 / +11.7 ps (timing checks only) |
+
+Hold cells at SI pins are counted by `make hold-cells` (every cell that hold
+repair inserted, followed through its chain of hold cells to the pins where
+it ends); they fall by 99.1%, 81.6% and 98.7%, past the 80% asked, the
+front by a small margin (1,274 against 1,381). Power at the workload barely
+moves: the padding was about 7% of the cell area but a small share of the
+power. The first global route's overflow moved both ways: it follows the
+exact chain order by hundreds of tracks (the slice read 817, 839 and 1,092
+for three orders of nearly equal wire), so the recovered room did not lower
+the pending row at the slice or the top. ECO 1 adds 287 cells (0 moved) and
+ECO 2 adds 24 and moves 5, each proved equal to its patched RTL by the
+equivalence check of a clean-clone CI run, whose layouts are byte-equal to
+the build's (34 steps passed, with an empty HOME); ECO 2's
+changed paths read -97.5 ps on the new base before its repair and +12.7 ps
+after. Against Release 1.1 the front gained setup and hold and the top
+gained hold; the slice lost 3.2 ps of hold (its worst hold path, a shift
+link, now sits at the repair's 10 ps margin, where Release 1.1's padding
+had overshot to 13.2 ps) and the top lost 9.8 ps of setup (the input
+`llr_data[114]` into its port register, which is clocked 72 ps before the
+mean arrival that the input budget counts from and is padded for hold);
+the record names both paths. The ECO top lost setup the same way (+21.6 ->
++13.6 ps, the same input) and gained hold (+10.2 -> +11.7 ps); the ECO slice
+gained both.
+
+Release 1.1 is the signed-off release. Every level of both revisions gives
+SIGNOFF PASS in its release run: one `make signoff` from a clean checkout of commit 7516320 at
 4 layout threads, on 2026-12-25 from 02:49 to 07:25 (`runs/release-1.1.rst`).
 It built every level to GDS, made the ECO revision's slice and top, signed
 off the base slice, front and top and the ECO slice and top one at a time,
@@ -97,17 +157,27 @@ including the decoder pool that each revision needs (at least the largest
 The release run (`make signoff` from a clean checkout of commit 7516320 at
 4 layout threads, 02:49 to 07:25 on 2026-12-25) gives SIGNOFF PASS at every
 level of both revisions, and every own check passes on both
-(`runs/release-1.1.rst`, figures in `runs/signoff.csv`). The release
-carries the two open partition targets above, which `tb/pending`
-lists with their figures and causes. Release 1.0 (commit b6d79fe,
+(`runs/release-1.1.rst`; `runs/signoff.csv` held its figures until the
+Release 1.2 trial above recorded its own at four levels; the ECO top's
+row is still Release 1.1's). The release carries the two open
+partition targets above, which `tb/pending` lists with their figures and
+causes (the overflow row now with the trial's figures). Release 1.0 (commit b6d79fe,
 `runs/release-1.0.rst`) had the same RTL and a third pending row, the
 front's flow-gate setup.
+
+To build Release 1.1 again: its flow, RTL and constraints are those of
+commit 1d93f57, which adds to 7516320 only the bench's pace case and
+documents, and whose testbench equals the one now locked (`signoff lock`
+passes there). `git worktree add ../rdm-1.1 1d93f57`, then `make signoff`
+in `../rdm-1.1` with an empty `build/` at the pinned 4 layout threads
+rebuilds it; at 7516320 itself the lock check now fails, since the locked
+testbench carries the later pace case.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing (what `.ci/run` calls): the sign-off command's lock, design, bench, mutants and coverage checks at each level, the flow of every level through detailed routing to GDS, the floorplan check, `signoff run --early` on each placed level, equivalence of each routed netlist to its RTL, the flow's stop conditions, flat timing, and the own checks (scan shift, four-state reset, targets) |
+| `make ci` | The checks of every landing (what `.ci/run` calls): the sign-off command's lock, design, bench, mutants and coverage checks at each level, the flow of every level through detailed routing to GDS, the floorplan check, `signoff run --early` on each placed level, equivalence of each routed netlist to its RTL, the flow's stop conditions, flat timing, and the own checks (scan shift, four-state reset, targets, hold cells on the shift paths) |
 | `make signoff` | Every level from a clean checkout to GDS and the ECO revision, the whole sign-off command at each level of both revisions one at a time (with `--record`, each passing only on SIGNOFF PASS), and the own checks on both revisions beside them (`scripts/release.sh`, log in `build/release/`); it runs outside CI |
 | `make bench` | Every testbench run in the simulator |
 | `make model` | The Murphi protocol models (needs the Debian package rumur; not part of CI) |
@@ -116,6 +186,7 @@ front's flow-gate setup.
 | `make check-floorplan` | The floorplan and scan check on every level, and its refusal of a bad layout |
 | `make -k checks` (`REVISION=eco`) | The project's own checks: scan shift, four-state reset run, targets, flow gate, flat timing, each with its bad input on the base; with `REVISION=eco` on the ECO revision, under `build/checks/eco/` |
 | `make equivalence-LEVEL` | Equivalence of a level's netlist to its RTL |
+| `make hold-cells` (`REVISION=eco`), `make hold-cells-bad` | The hold cells of each level's final netlist, those that end at a scan flop's SI pin apart, against a fifth of Release 1.1's counts; and its refusal of a bad netlist |
 | `make eco`, `make eco-equivalence-LEVEL` | The ECO revision: the patches in `eco/` applied to a copy, the changes made on the routed slice and top, and each changed netlist proved equal to the patched RTL |
 | `make views` (`views-base`, `views-eco`) | Hand-off views of each level and revision under `build/views/`, with a manifest of the run and commit (see `doc/integration.rst`) |
 
@@ -136,11 +207,11 @@ count, so a figure repeats exactly only at that count.
 |---|---|
 | `doc/` | Specification, interface, partition signals, design review, protocol models, integration notes |
 | `rtl/` | SystemVerilog of the three levels, one module per file, with the shared package and the SRAM and clock-gate wrappers in `rtl/common/` |
-| `tb/` | Reference model, top-level testbench and the models of the SRAM and clock-gate cells |
+| `tb/` | Reference model, top-level testbench and the models of the SRAM and clock-gate cells, locked, with `tb/pending`, the list of open items |
 | `models/` | Murphi models of the message protocol and the slice's read-modify-write |
 | `constraints/` | SDC of each level by mode |
 | `flow/` | Floorplan, macro and pin placement, power grid, scan and repair scripts of each level |
-| `designs/`, `signoff/` | Design descriptions and sign-off configurations, with the locked limits and the pending list |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations, with the locked limits |
 | `scripts/` | The floorplan check, flow gate, flat timing, targets and the CI steps |
 | `tests/cases/` | Inputs written for the project's own checks |
 | `runs/` | Run table, run records and layout pictures |
