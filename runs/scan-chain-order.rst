@@ -268,7 +268,8 @@ Sign-off of the build
 ---------------------
 
 Whole runs of the sign-off command with ``--record``, one at a time, on the
-build above (the ECO top's run left out DRC only, to fit the session):
+build above (the ECO top's checks ran only in parts, without DRC; see the
+last section):
 
 =============  =======  ======================  ========  ========  =========  ========
 Level          Started  Verdict                 Setup SS  Hold FF   IR drop    Power
