@@ -278,7 +278,7 @@ rdm_slice      12:10    PASS, 27 passed         +22.5 ps  +10.0 ps  0.28%      1
 rdm_front      12:48    PASS, 27 passed         +13.6 ps  +8.8 ps   0.28%      128.9 mW
 rdm_top        13:14    PASS, 29 passed         +13.2 ps  +11.7 ps  0.67%      641.1 mW
 rdm_slice.eco  14:45    PASS, 29 passed         +21.0 ps  +10.0 ps  0.28%      122.6 mW
-rdm_top.eco    12:25    no whole run, in parts  +13.6 ps  +11.7 ps  n.f.       n.f.
+rdm_top.eco    12:25    no whole run, in parts  +13.6 ps  +11.7 ps  0.67%      n.f.
 =============  =======  ======================  ========  ========  =========  ========
 
 The last line of each whole run::
@@ -334,8 +334,10 @@ What failed, and what was not checked
   levels, which read the ECO slice's report while its run was emptying its
   folder, and at goals, whose figures a partial run does not measure; a
   third (timing only) read setup +13.6 ps on the same ``llr_data[114]``
-  input and hold +11.7 ps. Its power, IR drop and levels (n.f. above) were
-  being run again when the session ended, with no verdict.
+  input and hold +11.7 ps; a fourth, started once the ECO slice's report
+  existed, passed IR drop (0.66% VDD, 0.67% VSS). Its power and levels
+  (n.f. above) were being run again when the session ended, with no
+  verdict.
 - The ECO slice's first whole run was lost: a make of the ECO equivalence
   target, called on the built tree, copied the sources again because
   ``tb/pending`` had gained a row, which the ECO sources' content stamp

@@ -32,9 +32,9 @@ with `--record` of its slice (SIGNOFF PASS, 12:10), front (SIGNOFF PASS,
 12:48), top (SIGNOFF PASS, 13:14) and ECO slice (SIGNOFF PASS, 14:45,
 after its first run was lost), runs of the ECO top's checks in parts
 without DRC: lock to rtl, equivalence, LVS, routing, gatesim, mutants
-(29 of 30, 18 of 20 in control), slack, electrical and clocks pass; its
-power, IR drop and levels checks had no verdict by the end of the session,
-since the ECO slice's run, which they read, was being made again, and the own checks on both revisions (all
+(29 of 30, 18 of 20 in control), slack, electrical, clocks and IR drop
+(0.67%) pass; its power and levels checks had no verdict by the end of the
+session, since the ECO slice's run, which they read, was being made again, and the own checks on both revisions (all
 pass, hold-cell count included).
 
 Before (Release 1.1 run) and after (trial build), per level:
