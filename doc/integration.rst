@@ -95,7 +95,7 @@ writeback out). Each interface has its control signals ahead of its data,
 and each bus is in ascending bit order. Their 957 pins are on M5, spread
 evenly under the partitions from 52.1 um to 665.7 um at a mean pitch of 0.64
 um. The descriptors, AXI4-Lite, clocks, resets and scan use the west edge,
-with 196 pins on M4. The top's pin order file gives the position of every
+with 198 pins on M4. The top's pin order file gives the position of every
 pin, and the design specification (section Pin sides and the spine) gives
 the reasons for the order.
 
@@ -190,11 +190,14 @@ ECO         The largest ``dec_beats`` that    A drain starts only on credit
                                               core reset ends it.
 ==========  ================================  ================================
 
-Here ``dec_beats = ceil((2 Zc + Ncb) / 32)``. To receive one beat in every
-cycle, in either revision, the pool must also exceed 18 beats plus the
-decoder's own time from taking a beat to returning its credit, because a
-grant reaches ``dec_`` 14 cycles after the block makes it and a returned
-credit can be spent 4 cycles after it arrives. The interface document gives
+Here ``dec_beats = ceil((2 Zc + Ncb) / 32)``. The decoder's own time is the
+number of cycles from the edge at which it takes a beat to the edge at which
+it returns that beat's credit. To receive one beat in every cycle, the pool
+must hold at least 21 beats plus the decoder's own time in the base
+revision, and the largest ``dec_beats`` plus 20 plus that time in the ECO
+revision, because a grant reaches ``dec_`` 14 cycles after the block makes
+it and a returned credit is first spent 6 cycles after it arrives, 7 when it
+starts a drain. The interface document gives
 the credit rules of both revisions (sections Decoder credit and ECO
 revision).
 
@@ -215,7 +218,7 @@ block.
 Scan
 ----
 
-The block is fully scanned, with 12 chains, each inside one level and one
+The block is fully scanned, with 13 chains, each inside one level and one
 clock domain, and one ``scan_in`` and one ``scan_out`` bit for each chain.
 The interface document assigns the bits (section Scan), and the design
 specification gives the chain lengths (section Modes, scan and clock

@@ -44,9 +44,9 @@ Reset          Minimum length          What it clears
 =============  ======================  =====================================
 
 ``rst_n`` passes two registers before it acts. Counting the first ``clk``
-edge that samples ``rst_n`` low as edge 0, the core is in reset from edge 2
-until ``RST_RELEASE`` (8) edges after the first edge that samples ``rst_n``
-high again. In every cycle that follows an edge of that span:
+edge that samples ``rst_n`` low as edge 0, and calling R the first edge that
+samples it high again, the core is in reset from edge 2 until edge R +
+``RST_RELEASE`` (R + 8). In every cycle that follows an edge of that span:
 
 - ``llr_ready``, ``desc_ready``, ``hld_ready``, ``hld_req_valid``,
   ``dec_valid`` and ``hwb_valid`` are low, so no transfer takes place;
@@ -55,7 +55,9 @@ high again. In every cycle that follows an edge of that span:
 
 A transfer that completes at edges 0 to 2 is discarded with everything else
 in flight. After the release, the block accepts a transfer in the first cycle
-in which it drives ``ready`` high.
+in which it drives ``ready`` high. Until edge R + 8, a read of ``ERR``,
+``STATUS``, the counters or ``CREDIT`` may return a value from before the
+reset, events at edges 0 to 2 included, or the cleared value.
 
 The register domain is in reset from the first ``reg_clk`` edge that samples
 ``reg_rst_n`` low until 2 ``reg_clk`` edges after the first edge that samples
@@ -307,6 +309,8 @@ A transport block can end inside a beat. When a descriptor has
 ``desc_tb_last`` set, the LLRs that follow its code block in the same beat
 are padding and are discarded, and the next code block starts at lane 0 of
 the next beat. When the code block ends at lane 15, nothing is discarded.
+A descriptor that consumes no LLRs discards the rest of the beat that the
+stream stands in, and nothing at a beat boundary.
 
 ``CTRL.ENABLE`` low holds ``desc_ready`` low. Code blocks already accepted
 are finished.
@@ -368,9 +372,9 @@ store must drop every request that it received before, and then hold
 ``hld_flush_done`` high until it sees ``hld_flush`` low, and lower it within 8
 ``clk`` cycles of that. The bound keeps an old confirmation from answering
 the next reset, since the block leaves a reset at least 14 cycles after it
-lowers ``hld_flush``. The block lowers
-``hld_flush`` in the cycle after the first cycle out of reset in which it
-samples ``hld_flush_done`` high, and only then makes requests. It ignores
+lowers ``hld_flush``. ``hld_flush`` falls at the first edge from R + 9 on
+that samples ``hld_flush_done`` high, and only then does the block make
+requests. It ignores
 ``hld_flush_done`` while ``hld_flush`` is low. Every beat that arrives while
 ``hld_flush`` is high is accepted and discarded.
 
@@ -408,10 +412,10 @@ before its ``dec_last``, stop returning credit for beats from before the
 reset, and, once it holds no such beat, present its whole free pool on
 ``dec_credit_count`` with ``dec_credit_valid`` and ``dec_credit_init`` both
 high. It holds them until it sees ``dec_sync`` low and lowers them within 8
-``clk`` cycles of that. The block sets the count to
-``dec_credit_count`` in the first cycle out of reset in which it samples the
-advertisement, and lowers ``dec_sync`` in the next cycle. While ``dec_sync`` is
-low, a cycle with ``dec_credit_init`` high is ignored.
+``clk`` cycles of that. ``dec_sync`` falls at the first edge A from R + 9
+on that samples the advertisement, the count takes ``dec_credit_count`` at
+A + 5, and ``CREDIT`` shows it from A + 9. While ``dec_sync`` is low, a
+cycle with ``dec_credit_init`` high is ignored.
 
 HARQ writeback
 --------------
@@ -439,9 +443,8 @@ and the streams of two code blocks never interleave. With the decoder
 credit and ``hwb_ready`` never limiting, the drain of one code block follows
 the previous one with no idle cycle.
 
-The block keeps pace with a demapper that delivers 16 LLRs in every cycle
-when every code block is at least the smallest code block that the
-specification gives for the bound (about E = 1,050) and meets
+The block keeps pace with a demapper that delivers 16 LLRs in every cycle,
+less the front's cost given below, when every code block meets
 
     E >= 16 ceil((2 Zc + Ncb) / 32),
 
@@ -452,9 +455,9 @@ E >= 13,056. The specification gives the per-code-block overhead. Smaller
 code blocks, and circular buffers with fewer than 32 non-filler positions
 that E visits many times, are accepted at a lower rate.
 
-Each code block costs the front about one cycle beyond E / 16, or 1.6
-cycles when it starts inside a beat, so 99% of the demapper's rate needs E
-of about 1,600, or about 2,600 for code blocks that start inside a beat.
+The front takes at most ceil(E / 16) + 1 cycles for each code block, so 99%
+of the demapper's rate needs E of about 1,600 when E is a multiple of 16,
+and up to about 3,000 otherwise.
 
 Registers
 ---------
@@ -462,7 +465,8 @@ Registers
 The registers are 32 bits wide, on ``reg_clk``, at byte addresses that are
 multiples of 4. ``wstrb`` is ignored: every write writes the whole register.
 An access to an address that is not listed returns ``SLVERR`` (2), with read
-data 0, and changes nothing. Every other access returns ``OKAY`` (0).
+data 0, and changes nothing. Every other access returns ``OKAY`` (0). Bits
+that the table does not name read as 0, and writes to them are ignored.
 
 ========  ==============  ====  ===========  =====================================
 Address   Name            Type  Reset        Fields
@@ -475,7 +479,9 @@ Address   Name            Type  Reset        Fields
 0x08      ``STATUS``      RO    see below    Bit 0 ``DEC_SYNC`` and bit 1
                                              ``HLD_FLUSH``, as on the ports.
                                              Bits 7:4 ``SLICE_BUSY``, one per
-                                             slice holding a code block. Bit 8
+                                             slice, set from the dispatch of a
+                                             code block to the slice until its
+                                             drain ends. Bit 8
                                              ``FRONT_BUSY``: the front holds
                                              a descriptor or LLRs.
 0x0C      ``ERR``         W1C   0            Bit 0 ``DESC``: an illegal
@@ -529,11 +535,18 @@ request off its count
 Credit return                              The credit count changes at T + 5,
                                            and ``CREDIT`` shows it from
                                            T + 9
+Advertisement, first sampled at T from     ``dec_sync`` falls at T, the count
+R + 9 on                                   takes ``dec_credit_count`` at
+                                           T + 5, and ``CREDIT`` shows it
+                                           from T + 9
 Decoder beat                               Its credit was taken from the
                                            count at T - 14
 Write of ``CTRL`` with ``CLR_COUNTS`` at   The counters are cleared at
 W                                          W + 2 and W + 3
 Write of ``ERR`` at W                      The W1C acts at W + 1
+Write of ``CTRL`` at W                     The new ``ENABLE`` governs
+                                           descriptor transfers from edge
+                                           W + 2
 =========================================  ===================================
 
 Where requests meet

@@ -328,10 +328,12 @@ Decoder and writeback beats leave the slices into OR chains toward their
 ports, and a slice drives zero unless it is draining. The grant taps and the
 nearer chain taps are padded with registers so that every slice has the
 same latency from the scheduler's decision to each port, 14 cycles to
-``dec_`` and 17 to ``hwb_``. A drain then follows the previous one with
-neither a gap nor an overlap at both ports, even where the two slices lie
-on opposite sides of a port. An assertion in the top checks that no two
-slices drive an OR chain in the same cycle.
+``dec_`` and 17 to ``hwb_``. A drain then follows the previous one with no
+gap at ``dec_`` and no overlap at either port, even where the two slices lie
+on opposite sides of a port. ``hwb_`` idles in the decoder beats that hold
+no writeback beat, ``dec_beats - hld_beats`` of them in each code block (24
+at Zc 384). An assertion in the top checks that no two slices drive an OR
+chain in the same cycle.
 
 Only the ``hwb_`` port has a FIFO. A decoder beat is granted against a
 credit, and the decoder has no ready, so a granted beat cannot back up. A
@@ -1113,12 +1115,12 @@ blocks are accepted at a lower rate, and the top's ``llr_ready`` throttles
 the demapper. The example of the review (BG2, Zc 15, Ncb 750, bound 400)
 lies below this limit.
 
-This estimate leaves out one cycle per code block that the front spends
-beyond E / 16 when E is a multiple of 16, and about 1.6 cycles when code
-blocks start inside a beat, as measured on the RTL (run record Surviving
-mutants and the front's pace). The intake is then 16 E / (E + 16) LLRs
-per cycle at best, and 99% of the demapper's rate is reached from about
-E = 1,600 for aligned code blocks and about 2,600 for unaligned ones.
+This estimate leaves out the front's own cost. The front takes at most
+ceil(E / 16) + 1 cycles for each code block, one cycle beyond E / 16 when E
+is a multiple of 16, and otherwise also the unused part of the last beat,
+since it realigns each code block to lane 0. 99% of the demapper's rate
+therefore needs E of about 1,600 when E is a multiple of 16, and up to
+about 3,000 otherwise.
 
 Buffers with few non-filler positions and many repetitions are a separate
 case. There A grows with the number of passes, and a code block with
@@ -1147,9 +1149,12 @@ Writeback FIFO          18     A slot is held 17 cycles, from the  Full rate
 ======================  =====  ==================================  ===================
 
 The decoder's credit has a loop of its own. A grant reaches ``dec_`` 14
-cycles later, and a credit returned at the port reaches the scheduler 4
-cycles later, so the decoder's pool must exceed 18 beats plus its own time
-from taking a beat to returning its credit, or the decoder stream pauses.
+cycles after the scheduler makes it, and a credit returned at the port is
+first spent 6 cycles after it arrives, 7 when it starts a drain. The
+decoder's pool must therefore hold at least 21 beats plus its own time from
+taking a beat to returning its credit in the base revision, and the largest
+``dec_beats`` plus 20 plus that time in the ECO revision, or the decoder
+stream pauses.
 
 Workload
 ~~~~~~~~

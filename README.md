@@ -137,8 +137,9 @@ other front views (build B) its changed paths read -194 ps, beyond the ECO
 stage's reach, and on Release 1.1's -65 ps, closed with 26 instances
 (`runs/top-rebuilt-base.rst`). The testbench measured two intake limits
 below what the specification had derived (`runs/bench-survivors.rst`): the
-front spends about one cycle per code block beyond E / 16, so 99% of the
-demapper's rate needs E of about 1,600 to 2,600 rather than 1,050, and a
+front takes at most ceil(E / 16) + 1 cycles for each code block, so 99% of
+the demapper's rate needs E of about 1,600 when E is a multiple of 16 and
+up to about 3,000 otherwise, rather than 1,050, and a
 HARQ store that answers after 500 to 900 cycles leaves a full-size stream
 just under 99% over its first 12 code blocks. The RTL is frozen, and
 neither is judged by a sign-off check.
