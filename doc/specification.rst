@@ -165,9 +165,12 @@ and moves on to the next bank. Rows whose current words lie in the same
 bank complete them in about the same cycle. Within one code block a bank
 can therefore receive up to Qm words at once but never more than Qm words
 in 4 Qm cycles. Completed words wait in a queue of one entry per row and
-bank, which drains one word per cycle. Where one code block ends and the
-next begins, a bank can receive up to 2 Qm words close together, and the
-row stage then waits a cycle or two. A skew of the bank number by the row
+bank, which drains one word per cycle, lowest row first. Where one code
+block ends and the next begins, a row can send one bank two words within two
+cycles: its last word, or a boundary word that the flush writes, and the
+first word of the next code block. An entry therefore takes a new word
+whenever the bank writes the old one by the cycle in which the new one
+arrives, so the row stage does not wait there. A skew of the bank number by the row
 index would not serve here, because at Qm 6 and E 16,380 it needs 258 words
 in a 256-word bank.
 
@@ -1217,7 +1220,7 @@ rdm_top    26,854 of its own   694.49 x 276.48 um
 The die outline that these sizes give, 696.654 x 278.64 um at 2.5:1, is
 derived under Floorplan.
 
-One change followed the freeze. The front's descriptor error outputs
+Two changes followed the freeze. First, the front's descriptor error outputs
 (``sts_desc_err`` and ``sts_desc_cause``) were removed, because the top
 left them unconnected, so their flops served no function and two of the
 front's mutants could never be caught. ``ERR.DESC``, ``ERR.CAUSE`` and
@@ -1227,6 +1230,18 @@ front judges a descriptor only after the one before it has been handed to
 the cutter, which waits for that code block's LLRs and a free buffer, so
 a report from the front could not keep the registers within 10 ``clk``
 cycles of the port event. Every other partition port is unchanged.
+
+Second, a bank queue entry of the front now takes a new word in
+the cycle in which its bank writes the old one (``rdm_front_rows``). At
+Qm 2 every row completes a word in every cycle, and at a code block boundary
+a row sends one bank two words within two cycles. The row stage waited until
+the old word had left, one or two cycles at every boundary, so the front
+took 15.813 LLRs per cycle at E 2,704 and 15.690 at E 3,202 against the
+15.84 that the bench's ``front_rate`` run asks, and up to 2 cycles more than
+ceil(E / 16) + 1 for each code block. With the change the run reads 15.906
+and 15.845, and the code blocks that it measures at Qm 2, 4, 6 and 8 take
+ceil(E / 16) + 1 cycles each on average, the interface's bound (record The
+front's wait at code block boundaries).
 
 Late changes
 ------------

@@ -806,6 +806,111 @@ module rdm_tb;
     check_registers("after Qm 6 code blocks at full rate");
   endtask
 
+  // Sixteen Qm 2 code blocks of one E at full rate, measured from the fourth code block
+  task automatic measure_front_rate(int e, output real rate);
+    rdm_stimulus stimulus;
+    int base;
+    int first;
+    int last;
+    longint llrs;
+    longint cycles;
+    base = llr_accept_cycle.size();
+    stimulus = new();
+    for (int i = 0; i < 16; i++)
+      stimulus.add(make_desc(e, 2, i % 4, 1, 64, 3200, 0, 1, 120 + i % 8, 0));
+    stimulus.close();
+    start_stimulus(stimulus);
+    wait_idle(30000);
+
+    // Count the edges from the one that takes f(0) of the fourth code block to the one that takes
+    // f(E - 1) of the sixteenth, both included, and the LLRs of those 13 code blocks alone. Where a
+    // code block starts inside a beat, the lanes of the one before it in that beat are left out.
+    first  = base + stimulus.cb_first_beat[3];
+    last   = base + (16 * e - 1) / LLR_BEAT;
+    llrs   = 13 * longint'(e);
+    cycles = llr_accept_cycle[last] - llr_accept_cycle[first] + 1;
+    rate   = real'(llrs) / real'(cycles);
+    $display("FIGURE front_rate_qm2 E %0d llrs %0d cycles %0d llr_in_per_cycle %0.3f cycles_per_cb %0.2f beyond_e16 %0.3f",
+             e, llrs, cycles, rate, real'(cycles) / 13.0, real'(cycles) / 13.0 - real'(e) / 16.0);
+    check_registers($sformatf("after Qm 2 code blocks of E %0d", e));
+  endtask
+
+  // Twelve code blocks of one Qm and E at full rate, costed from the fourth code block
+  task automatic measure_front_cost(int qm, int e, output longint cycles, output longint limit);
+    rdm_stimulus stimulus;
+    int base;
+    int first;
+    int last;
+    base = llr_accept_cycle.size();
+    stimulus = new();
+    for (int i = 0; i < 12; i++)
+      stimulus.add(make_desc(e, qm, i % 4, 1, 64, 3200, 0, 1, 120 + i % 8, 0));
+    stimulus.close();
+    start_stimulus(stimulus);
+    wait_idle(30000);
+
+    // Count the edges from the one that takes f(0) of the fourth code block to the one that takes f(0)
+    // of the twelfth, both included. That is the cost of the eight code blocks between, a whole period
+    // of the start lane for every E, plus the one closing edge.
+    first  = base + stimulus.cb_first_beat[3];
+    last   = base + stimulus.cb_first_beat[11];
+    cycles = llr_accept_cycle[last] - llr_accept_cycle[first] + 1;
+    limit  = 8 * (ceil_div(e, LLR_BEAT) + 1) + 1;
+    $display("FIGURE front_cost_qm%0d E %0d e_mod_16 %0d cycles %0d limit %0d cycles_per_cb %0.3f limit_per_cb %0d",
+             qm, e, e % LLR_BEAT, cycles, limit, real'(cycles - 1) / 8.0, ceil_div(e, LLR_BEAT) + 1);
+    check_registers($sformatf("after Qm %0d code blocks of E %0d", qm, e));
+  endtask
+
+  // Qm 2 code blocks that end on a beat boundary, then code blocks that start inside a beat, then
+  // the cost per code block at every Qm. All parts run in one session with no reset between them.
+  task automatic run_front_rate();
+    int sizes[2] = '{2704, 3202};
+    real rates[2];
+    int cost_sizes[$];
+    int cost_qm[$];
+    int cost_e[$];
+    longint cost_cycles[$];
+    longint cost_limit[$];
+    longint cycles;
+    longint limit;
+    dec_latency_min = 0;
+    dec_latency_max = 0;
+    hld_latency_min = 0;
+    hld_latency_max = 0;
+    foreach (sizes[part])
+      measure_front_rate(sizes[part], rates[part]);
+
+    // Cost E near 2,700 at each Qm, with E mod 16 of 0 and nonzero
+    for (int qm = 2; qm <= 8; qm += 2) begin
+      case (qm)
+        2: cost_sizes = '{2688, 2690, 2692, 2694, 2696, 2698, 2700, 2704, 2706, 2718};
+        4: cost_sizes = '{2688, 2692, 2696, 2700, 2704};
+        6: cost_sizes = '{2682, 2688, 2694, 2700, 2706, 2712, 2718, 2724};
+        default: cost_sizes = '{2688, 2696, 2704, 2712};
+      endcase
+      foreach (cost_sizes[point]) begin
+        measure_front_cost(qm, cost_sizes[point], cycles, limit);
+        cost_qm.push_back(qm);
+        cost_e.push_back(cost_sizes[point]);
+        cost_cycles.push_back(cycles);
+        cost_limit.push_back(limit);
+      end
+    end
+
+    // Judge the rates and costs once all are printed
+    foreach (sizes[part]) begin
+      if (rates[part] < 15.84)
+        fail($sformatf("intake of %0.3f LLRs per cycle for Qm 2 code blocks of E %0d, below 99%% of 16",
+                       rates[part], sizes[part]));
+    end
+    foreach (cost_qm[point]) begin
+      if (cost_cycles[point] > cost_limit[point])
+        fail($sformatf("Qm %0d code blocks of E %0d cost %0.3f cycles each, above ceil(E / 16) + 1 = %0d",
+                       cost_qm[point], cost_e[point], real'(cost_cycles[point] - 1) / 8.0,
+                       ceil_div(cost_e[point], LLR_BEAT) + 1));
+    end
+  endtask
+
   // Small code blocks back to back on adjacent slices
   task automatic run_back_to_back();
     rdm_stimulus stimulus;
@@ -1906,6 +2011,7 @@ module rdm_tb;
       "qm_sweep":      run_qm_sweep();
       "small_buffers": run_small_buffers();
       "lbrm":          begin run_lbrm(); run_front_pace(); end
+      "front_rate":    run_front_rate();
       "back_to_back":  run_back_to_back();
       "backpressure":  run_backpressure();
       "core_reset":    run_core_reset();

@@ -118,8 +118,22 @@ module rdm_front_rows
     end
   end
 
-  // Mark busy queue entries. An entry counts as busy from the cycle its write is registered.
-  assign taken = slot_busy | pend_q;
+  // Mark the queue entries that can't take a word in this cycle. A word written now reaches its entry at the
+  // next edge but one, so the entry is free if at the next edge it holds no word, or holds the bank's lowest
+  // busy row, whose word the bank writes in the cycle after that edge.
+  logic [7:0][7:0] held;
+  logic [7:0][7:0] below;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      held[j]  = (slot_busy[j] & (slot_busy[j] - 8'd1)) | pend_q[j];
+      below[j] = '0;
+      for (int r = 1; r < 8; r++) begin
+        below[j][r] = below[j][r-1] | held[j][r-1];
+      end
+      taken[j] = held[j] & below[j];
+    end
+  end
 
   // Load the start points of a new code block in a cycle of its own, which may be the previous block's
   // flush cycle. This keeps the start values out of the row data path.

@@ -20,7 +20,8 @@ module rdm_front_slots (
   output logic [1:0][3:0]  written
 );
 
-  // Each bank queue has one entry per row, because a row sends a bank at most one word in 4 Qm cycles
+  // Each bank queue has one entry per row, because within a code block a row sends a bank at most one word in
+  // 4 Qm cycles. Where a code block ends, the row stage may write an entry again as its bank takes the old word.
   localparam int ENTRY_W = 64 + 8 + 1;
 
   logic                       rst_q;
