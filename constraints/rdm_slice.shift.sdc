@@ -5,9 +5,6 @@ create_clock -name scan_clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Hold scan_en high to shift
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -24,6 +21,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # Every pin in shift
+# scan_en is left free, so that this mode times its change after the last shift edge to every SE pin and
+# clock gate test enable, within the same budget as the other pins
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
 set_input_delay {*}$shift -max 1500 [all_inputs -no_clocks]

@@ -8,7 +8,9 @@ set_clock_uncertainty -setup 22 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Hold scan_en low in sign-off. The flow leaves it free, so that repair also sees the shift paths.
+  # Hold scan_en low in sign-off, because it stays low in functional operation and changes only under the
+  # scan clock, where the shift constraints time it. The flow leaves it free, so that repair also sees the
+  # shift paths.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -69,7 +71,7 @@ set_output_delay {*}$core -min 0 $core_scan_out
 
 if {![info exists ::env(SIGNOFF_MODE)]} {
   # Give the scan_en tree four core cycles in the flow. scan_en changes only under the 5000 ps scan clock,
-  # where it has 3478 ps, and sign-off holds it constant in both modes.
+  # where the shift constraints time it against 3478 ps.
   # The hold cycles count in the capture clock, as the setup cycles do, so that the reg_clk flops keep their
   # hold edge at the launch edge.
   set_multicycle_path -setup 4 -from [get_ports scan_en]

@@ -8,9 +8,6 @@ create_clock -name scan_reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 22 [get_clocks {scan_clk scan_reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_reg_clk}]
 
-# Hold scan_en high, because this mode times the shift paths of the chains
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -23,6 +20,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # Ports of the core clock
+# scan_en is left free, so that this mode times its change after the last shift edge to every SE pin and
+# clock gate test enable, within the same budget as the other pins
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
 set register_ports [get_ports {s_axil_* reg_rst_n scan_in[1] scan_out[1]}]

@@ -226,6 +226,16 @@ gating). A chain may be inverting. To shift, raise ``scan_en`` and apply
 ``scan_clk`` to both clock ports, which opens every clock gate. Hold
 ``scan_en`` low in functional operation.
 
+``scan_en`` has the budget of every port in shift. It may change from 0 to
+1500 ps after a ``scan_clk`` edge reaches the block's registers, whose mean
+arrival is about 360 ps after the edge at ``clk`` at FF and 580 ps at SS.
+So it must not change before the last shift edge has reached the registers,
+and must be settled 1500 ps after it, well before the next edge. The block's
+shift constraints time it to every SE pin and clock gate test enable at
+both corners, and the hand-off shift constraint files carry its input
+delays from the reference register. The functional constraint files hold
+it at 0.
+
 In functional mode the block's constraints give the scan ports two cycles,
 because the wire to the far slice takes most of one. A timing model cannot
 carry that allowance, and the ``scan_out`` arcs of the top's models are

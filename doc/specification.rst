@@ -722,7 +722,13 @@ chain of them would set the shift time at twice every other chain's. The
 13 chain ports are assigned in the `interface document`_ (section Scan). The
 RTL, frozen before the split, declares 12 of them, and the layout adds bit
 12 for the top's second ``clk`` chain. No lockup latch is needed, since no
-chain changes clock. ``scan_en`` gets its own buffer tree. At placement the
+chain changes clock. ``scan_en`` gets its own buffer tree. The shift
+constraints leave ``scan_en`` free, so that sign-off, the flow gate, flat
+timing and the hand-off constraints time its change after the last shift
+edge to every SE pin and clock gate test enable at SS and FF, within the
+1500 ps that every port has in shift. The functional constraints hold it at
+0 in those readings, since it changes only under the scan clock, and give
+its tree four core cycles in the flow. At placement the
 slice's chains hold 6,179 and 6,180 flops, the front's 6,138 and 6,139, and
 the top's 6,382 and 6,383 on ``clk`` and 60 on ``reg_clk``, so one load takes
 6,383 cycles of 5 ns (32 us). No chain of the top may be more than 5% longer
