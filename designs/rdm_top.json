@@ -51,7 +51,6 @@
       "+test=qm_sweep",
       "+test=small_buffers",
       "+test=lbrm",
-      "+test=front_rate",
       "+test=back_to_back",
       "+test=backpressure",
       "+test=core_reset",

@@ -1243,7 +1243,7 @@ Qm 2 every row completes a word in every cycle, and at a code block boundary
 a row sends one bank two words within two cycles. The row stage waited until
 the old word had left, one or two cycles at every boundary, so the front
 took 15.813 LLRs per cycle at E 2,704 and 15.690 at E 3,202 against the
-15.84 that the bench's ``front_rate`` run asks, and up to 2 cycles more than
+15.84 that the bench's ``qm_sweep`` run asks, and up to 2 cycles more than
 ceil(E / 16) + 1 for each code block. With the change the run reads 15.906
 and 15.845, and the code blocks that it measures at Qm 2, 4, 6 and 8 take
 ceil(E / 16) + 1 cycles each on average, the interface's bound (record The

@@ -58,8 +58,11 @@ removed the wait at E 2,704 but not behind the flushed boundary words.
 Test
 ----
 
-The bench's ``front_rate`` run drives the case above at E 2,704 and
-3,202 and fails below 15.84 LLRs per cycle. It also drives 12 back-to-back
+The bench's ``qm_sweep`` run ends with the front's rate (task
+``run_front_rate``, in that run because the sign-off command allows the
+bench twelve runs). It drives the case above at E 2,704 and 3,202, prints
+``FIGURE front_rate_qm2_e2704`` and ``front_rate_qm2_e3202``, and fails
+below 15.84 LLRs per cycle. It also drives 12 back-to-back
 code blocks at 27 (Qm, E) points near E 2,700 (Qm 2 at every even residue
 of E modulo 16, Qm 4, 6 and 8 at the residues their E allows) and fails
 where eight code blocks in steady state take more than ceil(E / 16) + 1

@@ -830,8 +830,9 @@ module rdm_tb;
     llrs   = 13 * longint'(e);
     cycles = llr_accept_cycle[last] - llr_accept_cycle[first] + 1;
     rate   = real'(llrs) / real'(cycles);
-    $display("FIGURE front_rate_qm2 E %0d llrs %0d cycles %0d llr_in_per_cycle %0.3f cycles_per_cb %0.2f beyond_e16 %0.3f",
+    $display("front_rate: Qm 2 E %0d llrs %0d cycles %0d llr_in_per_cycle %0.3f cycles_per_cb %0.2f beyond_e16 %0.3f",
              e, llrs, cycles, rate, real'(cycles) / 13.0, real'(cycles) / 13.0 - real'(e) / 16.0);
+    $display("FIGURE front_rate_qm2_e%0d %0.3f", e, rate);
     check_registers($sformatf("after Qm 2 code blocks of E %0d", e));
   endtask
 
@@ -856,7 +857,7 @@ module rdm_tb;
     last   = base + stimulus.cb_first_beat[11];
     cycles = llr_accept_cycle[last] - llr_accept_cycle[first] + 1;
     limit  = 8 * (ceil_div(e, LLR_BEAT) + 1) + 1;
-    $display("FIGURE front_cost_qm%0d E %0d e_mod_16 %0d cycles %0d limit %0d cycles_per_cb %0.3f limit_per_cb %0d",
+    $display("front_cost: Qm %0d E %0d e_mod_16 %0d cycles %0d limit %0d cycles_per_cb %0.3f limit_per_cb %0d",
              qm, e, e % LLR_BEAT, cycles, limit, real'(cycles - 1) / 8.0, ceil_div(e, LLR_BEAT) + 1);
     check_registers($sformatf("after Qm %0d code blocks of E %0d", qm, e));
   endtask
@@ -2008,10 +2009,9 @@ module rdm_tb;
 
     case (test_name)
       "workload":      run_workload();
-      "qm_sweep":      run_qm_sweep();
+      "qm_sweep":      begin run_qm_sweep(); run_front_rate(); end
       "small_buffers": run_small_buffers();
       "lbrm":          begin run_lbrm(); run_front_pace(); end
-      "front_rate":    run_front_rate();
       "back_to_back":  run_back_to_back();
       "backpressure":  run_backpressure();
       "core_reset":    run_core_reset();
