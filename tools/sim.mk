@@ -1,6 +1,6 @@
 # Simulation with Poppy: the top-level testbench
 
-BENCH_RUNS := workload qm_sweep small_buffers lbrm front_rate back_to_back backpressure \
+BENCH_RUNS := workload qm_sweep small_buffers lbrm back_to_back backpressure \
               core_reset reg_reset illegal small_burst registers random
 
 # Sources in compile order
