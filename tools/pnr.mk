@@ -42,8 +42,12 @@ PNR_FLOW_VARS_rdm_top := PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/pnr_top_re
 # Release 1.1 read +5.2 ps; with the margin the flow reads +13.4 ps
 # (runs/scan-chain-order.rst).
 PNR_FLOW_VARS_rdm_slice := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl
+#
+# The front's clock nets inside the tree are routed first and kept short
+# (tools/pnr_clock_routing.tcl): one of them went round the SRAM columns and
+# its far pin missed the slew limit.
 PNR_FLOW_VARS_rdm_front := POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl ROUTED_READ_SDC=1 \
-	ROUTED_SETUP_MARGIN=5
+	ROUTED_SETUP_MARGIN=5 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/pnr_clock_routing.tcl
 
 pnr_make = $(MAKE) --no-print-directory -f $(PNR_FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
