@@ -836,8 +836,9 @@ module rdm_tb;
     check_registers($sformatf("after Qm 2 code blocks of E %0d", e));
   endtask
 
-  // Twelve code blocks of one Qm and E at full rate, costed from the fourth code block
-  task automatic measure_front_cost(int qm, int e, output longint cycles, output longint limit);
+  // Twelve code blocks at full rate, costed from the fourth code block. The odd code blocks take the second
+  // Qm and E, which are usually the same as the first.
+  task automatic measure_front_cost(int qm, int e, int qm_odd, int e_odd, output longint cycles, output longint limit);
     rdm_stimulus stimulus;
     int base;
     int first;
@@ -845,31 +846,42 @@ module rdm_tb;
     base = llr_accept_cycle.size();
     stimulus = new();
     for (int i = 0; i < 12; i++)
-      stimulus.add(make_desc(e, qm, i % 4, 1, 64, 3200, 0, 1, 120 + i % 8, 0));
+      stimulus.add(make_desc((i % 2 == 0) ? e : e_odd, (i % 2 == 0) ? qm : qm_odd, i % 4, 1, 64, 3200, 0, 1,
+                             120 + i % 8, 0));
     stimulus.close();
     start_stimulus(stimulus);
     wait_idle(30000);
 
     // Count the edges from the one that takes f(0) of the fourth code block to the one that takes f(0)
     // of the twelfth, both included. That is the cost of the eight code blocks between, a whole period
-    // of the start lane for every E, plus the one closing edge.
+    // of the start lane for every E (for two sizes in turn, where their sum is a multiple of 4), plus
+    // the one closing edge.
     first  = base + stimulus.cb_first_beat[3];
     last   = base + stimulus.cb_first_beat[11];
     cycles = llr_accept_cycle[last] - llr_accept_cycle[first] + 1;
-    limit  = 8 * (ceil_div(e, LLR_BEAT) + 1) + 1;
-    $display("front_cost: Qm %0d E %0d e_mod_16 %0d cycles %0d limit %0d cycles_per_cb %0.3f limit_per_cb %0d",
-             qm, e, e % LLR_BEAT, cycles, limit, real'(cycles - 1) / 8.0, ceil_div(e, LLR_BEAT) + 1);
-    check_registers($sformatf("after Qm %0d code blocks of E %0d", qm, e));
+    limit  = 4 * (ceil_div(e, LLR_BEAT) + 1) + 4 * (ceil_div(e_odd, LLR_BEAT) + 1) + 1;
+    if (qm_odd == qm && e_odd == e) begin
+      $display("front_cost: Qm %0d E %0d e_mod_16 %0d cycles %0d limit %0d cycles_per_cb %0.3f limit_per_cb %0d",
+               qm, e, e % LLR_BEAT, cycles, limit, real'(cycles - 1) / 8.0, ceil_div(e, LLR_BEAT) + 1);
+      check_registers($sformatf("after Qm %0d code blocks of E %0d", qm, e));
+    end else begin
+      $display("front_cost: Qm %0d E %0d then Qm %0d E %0d cycles %0d limit %0d cycles_per_pair %0.3f limit_per_pair %0d",
+               qm, e, qm_odd, e_odd, cycles, limit, real'(cycles - 1) / 4.0, (limit - 1) / 4);
+      check_registers($sformatf("after Qm %0d code blocks of E %0d and Qm %0d of E %0d in turn", qm, e, qm_odd, e_odd));
+    end
   endtask
 
   // Qm 2 code blocks that end on a beat boundary, then code blocks that start inside a beat, then
-  // the cost per code block at every Qm. All parts run in one session with no reset between them.
+  // the cost per code block at every Qm and for two sizes in turn. All parts run in one session with
+  // no reset between them.
   task automatic run_front_rate();
     int sizes[2] = '{2704, 3202};
     real rates[2];
     int cost_sizes[$];
     int cost_qm[$];
     int cost_e[$];
+    int cost_qm_odd[$];
+    int cost_e_odd[$];
     longint cost_cycles[$];
     longint cost_limit[$];
     longint cycles;
@@ -890,13 +902,26 @@ module rdm_tb;
         default: cost_sizes = '{2688, 2696, 2704, 2712};
       endcase
       foreach (cost_sizes[point]) begin
-        measure_front_cost(qm, cost_sizes[point], cycles, limit);
+        measure_front_cost(qm, cost_sizes[point], qm, cost_sizes[point], cycles, limit);
         cost_qm.push_back(qm);
         cost_e.push_back(cost_sizes[point]);
+        cost_qm_odd.push_back(qm);
+        cost_e_odd.push_back(cost_sizes[point]);
         cost_cycles.push_back(cycles);
         cost_limit.push_back(limit);
       end
     end
+
+    // Cost two sizes in turn. Qm 4 and E 2,424 end with the boundary words of rows 0 and 2 both in bank 3.
+    // E 2,352 then completes row 2's first word, also in bank 3, in its second beat, the cycle in which
+    // the bank writes row 0's word and row 2's old word is next.
+    measure_front_cost(4, 2424, 4, 2352, cycles, limit);
+    cost_qm.push_back(4);
+    cost_e.push_back(2424);
+    cost_qm_odd.push_back(4);
+    cost_e_odd.push_back(2352);
+    cost_cycles.push_back(cycles);
+    cost_limit.push_back(limit);
 
     // Judge the rates and costs once all are printed
     foreach (sizes[part]) begin
@@ -905,10 +930,16 @@ module rdm_tb;
                        rates[part], sizes[part]));
     end
     foreach (cost_qm[point]) begin
-      if (cost_cycles[point] > cost_limit[point])
+      if (cost_cycles[point] <= cost_limit[point])
+        continue;
+      if (cost_qm_odd[point] == cost_qm[point] && cost_e_odd[point] == cost_e[point])
         fail($sformatf("Qm %0d code blocks of E %0d cost %0.3f cycles each, above ceil(E / 16) + 1 = %0d",
                        cost_qm[point], cost_e[point], real'(cost_cycles[point] - 1) / 8.0,
                        ceil_div(cost_e[point], LLR_BEAT) + 1));
+      else
+        fail($sformatf("Qm %0d E %0d and Qm %0d E %0d in turn cost %0.3f cycles a pair, above %0d",
+                       cost_qm[point], cost_e[point], cost_qm_odd[point], cost_e_odd[point],
+                       real'(cost_cycles[point] - 1) / 4.0, (cost_limit[point] - 1) / 4));
     end
   endtask
 
