@@ -170,9 +170,11 @@ block ends and the next begins, a row can send one bank two words within two
 cycles: its last word, or a boundary word that the flush writes, and the
 first word of the next code block. An entry therefore takes a new word
 whenever the bank writes the old one by the cycle in which the new one
-arrives, so the row stage does not wait there. A skew of the bank number by the row
-index would not serve here, because at Qm 6 and E 16,380 it needs 258 words
-in a 256-word bank.
+arrives, so the row stage does not wait between code blocks of the same Qm
+and E. Where Qm or E changes, a bank can still hold words of lower rows when
+a row's next word arrives, and the row stage then waits up to a few cycles.
+A skew of the bank number by the row index would not serve here, because
+at Qm 6 and E 16,380 it needs 258 words in a 256-word bank.
 
 Reader
 ~~~~~~
@@ -1125,11 +1127,13 @@ the demapper. The example of the review (BG2, Zc 15, Ncb 750, bound 400)
 lies below this limit.
 
 This estimate leaves out the front's own cost. The front takes at most
-ceil(E / 16) + 1 cycles for each code block, one cycle beyond E / 16 when E
-is a multiple of 16, and otherwise also the unused part of the last beat,
-since it realigns each code block to lane 0. 99% of the demapper's rate
-therefore needs E of about 1,600 when E is a multiple of 16, and up to
-about 3,000 otherwise.
+ceil(E / 16) + 1 cycles for each code block that follows one of the same Qm
+and E, one cycle beyond E / 16 when E is a multiple of 16, and otherwise
+also the unused part of the last beat, since it realigns each code block to
+lane 0. 99% of the demapper's rate therefore needs E of about 1,600 when E
+is a multiple of 16, and up to about 3,000 otherwise. A code block whose Qm
+or E differs from the one before it can take up to 9 cycles more (record
+The front's wait at code block boundaries).
 
 Buffers with few non-filler positions and many repetitions are a separate
 case. There A grows with the number of passes, and a code block with
@@ -1245,9 +1249,11 @@ the old word had left, one or two cycles at every boundary, so the front
 took 15.813 LLRs per cycle at E 2,704 and 15.690 at E 3,202 against the
 15.84 that the bench's ``qm_sweep`` run asks, and up to 2 cycles more than
 ceil(E / 16) + 1 for each code block. With the change the run reads 15.906
-and 15.845, and the code blocks that it measures at Qm 2, 4, 6 and 8 take
-ceil(E / 16) + 1 cycles each on average, the interface's bound (record The
-front's wait at code block boundaries).
+and 15.845, and runs of code blocks of one Qm and E, at Qm 2, 4, 6 and 8,
+take ceil(E / 16) + 1 cycles each on average, the interface's bound. Where
+Qm or E changes between code blocks, 436 of 65,536 boundaries measured
+still cost 1 to 9 cycles more (record The front's wait at code block
+boundaries).
 
 Late changes
 ------------

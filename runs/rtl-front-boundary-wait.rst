@@ -88,12 +88,57 @@ new data and peers that never limit; other settings were not measured.
 The existing runs ``back_to_back``, ``qm_sweep``, ``workload`` and
 ``backpressure`` pass on the changed RTL.
 
+Surviving mutants
+-----------------
+
+The release run's mutants check on the front (27 of 30, 19 of 20 in
+control) left two survivors in the new rule, besides 11 and 107 of the
+record Surviving mutants and the front's pace:
+
+- 13: bank 3's ``slot_busy[j] - 8'd1`` becomes ``- 8'd0``, so the entry that
+  bank 3 writes in the cycle still counts as held. A monitor that evaluated
+  the mutated rule on the unchanged RTL over all 65,536 ordered pairs of
+  (Qm, E / Qm modulo 64), with E from 2,048 to 2,682, saw it act at 22
+  boundaries, all of one kind. At Qm 4 with E 2,424 the flush writes the
+  boundary words of rows 0 and 2 to bank 3; a following E 2,352 starts row
+  2 in bank 3, and row 2 fills that word in the cycle in which the bank
+  writes row 0's. The rule lets row 2 go on, and the mutant makes it wait a
+  cycle. The cost check now also alternates Qm 4 code blocks of E 2,424
+  and 2,352 (limit 1,205 cycles for eight code blocks): the RTL takes
+  1,205, mutant 13 1,209 (the run fails), and the RTL before the change
+  1,213.
+- 21: ``write_bank[r] == 3'(j)`` stuck at 1 for bank 6 and row 4, so bank
+  6's row-4 entry counts as pending after every write of row 4. It can
+  delay only a row above 4 writing bank 6 in the cycle after a row-4 write
+  while that entry blocks it, and by the bank timing of the rule no code
+  block end leaves bank 6 that deep. The mutated RTL gave the same code
+  block start cycles as the RTL over the 65,536 pairs, 24,064 alternating
+  long and short code blocks and 6,000 random ones with the demapper
+  offering a beat in 90% and 70% of cycles. That is simulation and
+  reasoning, not a proof; no test catches it.
+
+The front's lock, design, bench, mutants and coverage checks with the new
+point (``--only``, commit bbc2dab, after the release run) pass: 28 of 30
+mutants caught (was 27) and 19 of 20 in control, with survivors 11, 21 and
+107. The release run's bench, gatesim and mutants checks ran on the bench
+before this point.
+
+Code blocks of mixed settings
+-----------------------------
+
+The same sweep of ordered pairs found the bound exceeded where Qm or E
+changes between code blocks: at 436 of the 65,536 boundaries a code block
+took 1 to 9 cycles more than ceil(E / 16) + 1 (Qm 2, E 2,306 then 2,304:
+one cycle, both boundary words in bank 0 and row 1's first word in the
+first beat; Qm 6, E 2,682 then Qm 8, E 2,056: five cycles in the row
+stage). The interface and the specification now give that figure. The
+bench has no case for it, and the rule was not changed again.
+
 Layout
 ------
 
 The change went into the front's layout and the top's with the rest of the
 repair (the top reads the front's new views), together with the shift
-constraints that now time ``scan_en``. The flow gate of the new front
-reads setup +5.7 ps at SS and hold +10.1 ps at FF, and 1,326 hold cells end
-at SI pins (limit 1,381). The sign-off runs of the new layouts are in the
-run table.
+constraints that now time ``scan_en``. In the release run the front signs
+off with setup +21.8 ps at SS and hold +8.7 ps at FF, and 1,348 hold cells
+end at SI pins (limit 1,381); the record Release 1.2 run has the rest.
