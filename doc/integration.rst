@@ -228,7 +228,7 @@ gating). A chain may be inverting. To shift, raise ``scan_en`` and apply
 
 ``scan_en`` has the budget of every port in shift. It may change from 0 to
 1500 ps after a ``scan_clk`` edge reaches the block's registers, whose mean
-arrival is about 360 ps after the edge at ``clk`` at FF and 580 ps at SS.
+arrival is about 335 ps after the edge at ``clk`` at FF and 535 ps at SS.
 So it must not change before the last shift edge has reached the registers,
 and must be settled 1500 ps after it, well before the next edge. The block's
 shift constraints time it to every SE pin and clock gate test enable at

@@ -62,6 +62,14 @@ Scan order build (b6b9c64)      rdm_slice    final      +22.5      0         +10
 Scan order build (b6b9c64)      rdm_front    final      +13.6      0         +8.8 FF   1,453     0           23,686; scan-chain-order.rst
 Scan order build (b6b9c64)      rdm_top      final      +13.2      0         +11.7 FF  9         0           194,116; scan-chain-order.rst
 Scan order build (b6b9c64)      rdm_slice    eco        +21.0      0         +10.0 FF  2         0           22,867; scan-chain-order.rst
+Row-stage change (55d8fff)      rdm_slice    final      +22.5      0         +10.0 FF  1,092     0           22,867; release-1.2.rst
+Row-stage change (b607360)      rdm_front    final      +10.0      0         +9.5 FF   2,926     0           23,665; release-1.2.rst
+Clock nets kept short (trial)   rdm_front    final      +21.8      0         +8.7 FF   2,926     0           23,665; release-1.2.rst
+Release 1.2 run                 rdm_slice    final      +22.5      0         +10.0 FF  1,092     0           22,867; release-1.2.rst
+Release 1.2 run                 rdm_front    final      +21.8      0         +8.7 FF   2,926     0           23,665; release-1.2.rst
+Release 1.2 run                 rdm_top      final      +23.1      0         +12.2 FF  12        0           194,116; release-1.2.rst
+Release 1.2 run                 rdm_slice    eco        +21.0      0         +10.0 FF  as base   0           22,867; release-1.2.rst
+Release 1.2 run                 rdm_top      eco        +19.0      0         +12.2 FF  as base   0           194,116; release-1.2.rst
 ==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
@@ -74,7 +82,7 @@ in every run. The release run's TNS is the sign-off figure summed over the
 runs for the partitions and the last top, and ``--only slack,electrical``
 runs otherwise; the ECO rows give the ECO revision's whole runs, on the
 closure layouts. The layout picture ``rdm_top-routed.png`` comes from the
-Release 1.1 run.
+Release 1.2 run.
 The rows of the band in the flow and of the routed repair that reads the
 constraints give the whole sign-off run of the front for the band, the
 sign-off command's timing checks alone (``--only timing``) for the front
@@ -89,6 +97,14 @@ b6b9c64, a trial of Release 1.2's flow that is not its release run;
 ``signoff.csv`` now holds that build's figures for the slice, front, top
 and ECO slice, and still Release 1.1's for the ECO top, which had no whole
 run (``scan-chain-order.rst``).
+
+The Release 1.2 rows give whole sign-off runs: the two failed ``make
+signoff`` attempts of commits 55d8fff (the slice failed the design and bench
+checks on the new bench run) and b607360 (the front failed the slew limit
+on two clock pins), the sign-off command's electrical, slack and clocks
+checks alone (``--only``) for the front trial with its clock nets kept
+short, and the release run of commit 97a167a, whose figures ``signoff.csv``
+now holds for every level of both revisions (``release-1.2.rst``).
 
 The testbench's runs against surviving mutants, and the intake that they
 measured below the documented limit, are in ``bench-survivors.rst``. They

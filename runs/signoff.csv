@@ -1,70 +1,80 @@
 name,figure,value
+rdm_front,bench_front_rate_qm2_e2704,15.906
+rdm_front,bench_front_rate_qm2_e3202,15.845
 rdm_front,bench_llr_in_per_cycle,15.984
-rdm_front,cell_area_um2,7423.61
-rdm_front,core_area_um2,23001.2
-rdm_front,die_area_um2,23686.4
+rdm_front,cell_area_um2,7410.24
+rdm_front,core_area_um2,22979.6
+rdm_front,die_area_um2,23664.6
 rdm_front,excepted_endpoints,0
-rdm_front,exceptions,2
-rdm_front,hold_slack_ns,0.008847
+rdm_front,exceptions,1
+rdm_front,hold_slack_ns,0.008678
 rdm_front,period_ns,0.7407
-rdm_front,power_mw,128.847
-rdm_front,setup_slack_ns,0.013627
-rdm_front,synth_cells,31055
-rdm_front,timed_endpoints,52494
-rdm_front,wire_length_um,575629
+rdm_front,power_mw,128.828
+rdm_front,setup_slack_ns,0.021808
+rdm_front,synth_cells,30939
+rdm_front,timed_endpoints,64902
+rdm_front,wire_length_um,574855
+rdm_slice,bench_front_rate_qm2_e2704,15.906
+rdm_slice,bench_front_rate_qm2_e3202,15.845
 rdm_slice,bench_llr_in_per_cycle,15.984
 rdm_slice,cell_area_um2,7050.86
 rdm_slice,core_area_um2,22191
 rdm_slice,die_area_um2,22867.4
 rdm_slice,excepted_endpoints,0
-rdm_slice,exceptions,2
+rdm_slice,exceptions,1
 rdm_slice,hold_slack_ns,0.009976
 rdm_slice,period_ns,0.7407
 rdm_slice,power_mw,122.579
 rdm_slice,setup_slack_ns,0.022532
 rdm_slice,synth_cells,29132
-rdm_slice,timed_endpoints,52940
+rdm_slice,timed_endpoints,65344
 rdm_slice,wire_length_um,520784
+rdm_slice.eco,bench_front_rate_qm2_e2704,15.906
+rdm_slice.eco,bench_front_rate_qm2_e3202,15.845
 rdm_slice.eco,bench_llr_in_per_cycle,15.984
 rdm_slice.eco,cell_area_um2,7069.07
 rdm_slice.eco,core_area_um2,22191
 rdm_slice.eco,die_area_um2,22867.4
 rdm_slice.eco,eco_instances,287
 rdm_slice.eco,excepted_endpoints,0
-rdm_slice.eco,exceptions,2
+rdm_slice.eco,exceptions,1
 rdm_slice.eco,hold_slack_ns,0.009976
 rdm_slice.eco,period_ns,0.7407
 rdm_slice.eco,power_mw,122.6
 rdm_slice.eco,setup_slack_ns,0.020993
 rdm_slice.eco,synth_cells,29404
-rdm_slice.eco,timed_endpoints,52940
+rdm_slice.eco,timed_endpoints,65344
 rdm_slice.eco,wire_length_um,522106
+rdm_top,bench_front_rate_qm2_e2704,15.906
+rdm_top,bench_front_rate_qm2_e3202,15.845
 rdm_top,bench_llr_in_per_cycle,15.984
-rdm_top,cell_area_um2,6846.43
+rdm_top,cell_area_um2,6856.08
 rdm_top,core_area_um2,192014
 rdm_top,die_area_um2,194116
 rdm_top,excepted_endpoints,52
-rdm_top,exceptions,6
-rdm_top,hold_slack_ns,0.011698
+rdm_top,exceptions,5
+rdm_top,hold_slack_ns,0.012218
 rdm_top,multicycles,3
 rdm_top,period_ns,0.7407
-rdm_top,power_mw,641.07
-rdm_top,setup_slack_ns,0.013181
+rdm_top,power_mw,641.028
+rdm_top,setup_slack_ns,0.023078
 rdm_top,synth_cells,26848
-rdm_top,timed_endpoints,57162
-rdm_top,wire_length_um,794286
+rdm_top,timed_endpoints,70043
+rdm_top,wire_length_um,796980
+rdm_top.eco,bench_front_rate_qm2_e2704,15.906
+rdm_top.eco,bench_front_rate_qm2_e3202,15.845
 rdm_top.eco,bench_llr_in_per_cycle,15.984
-rdm_top.eco,cell_area_um2,7300.18
+rdm_top.eco,cell_area_um2,6858.52
 rdm_top.eco,core_area_um2,192014
 rdm_top.eco,die_area_um2,194116
-rdm_top.eco,eco_instances,26
+rdm_top.eco,eco_instances,25
 rdm_top.eco,excepted_endpoints,52
-rdm_top.eco,exceptions,6
-rdm_top.eco,hold_slack_ns,0.010205
+rdm_top.eco,exceptions,5
+rdm_top.eco,hold_slack_ns,0.012218
 rdm_top.eco,multicycles,3
 rdm_top.eco,period_ns,0.7407
-rdm_top.eco,power_mw,640.982
-rdm_top.eco,setup_slack_ns,0.021579
+rdm_top.eco,power_mw,641.098
+rdm_top.eco,setup_slack_ns,0.01898
 rdm_top.eco,synth_cells,26906
-rdm_top.eco,timed_endpoints,57162
-rdm_top.eco,wire_length_um,779242
+rdm_top.eco,timed_endpoints,70043
+rdm_top.eco,wire_length_um,797691
