@@ -210,8 +210,8 @@ Not done or open
 - The front's 1,348 hold cells at SI pins stand close to the limit of
   1,381.
 - The first global route's overflow of the front rose from 1,453 (trial of
-  the flow alone) to 2,926 tracks. The locked list of open items still
-  gives 1,453 and cannot be changed here. The detailed router clears it.
+  the flow alone) to 2,926 tracks. The list of open items still gives
+  1,453, since it is locked. The detailed router clears the overflow.
 - E 3,202 passes the 99% intake check by less than one cycle of its
   window.
 - The release run ran with a clean-clone CI run of the same commit beside

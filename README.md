@@ -100,8 +100,8 @@ worst timing path runs through the SRAM's typical-only timing view.
 `tb/pending`, the list of open items that the sign-off lock holds, has two
 rows, the two partition targets above, each missed after three different
 attempts. Its overflow row still gives the figures of the trial of the flow
-alone (slice 1,092, front 1,453); the release run's front reads 2,926, and
-the locked list cannot be changed here. A HARQ store that answers after
+alone (slice 1,092, front 1,453), since the list is locked; the release
+run's front reads 2,926. A HARQ store that answers after
 500 to 900 cycles leaves a full-size stream just under 99% over its first
 12 code blocks (`runs/bench-survivors.rst`); no sign-off check judges it.
 The front's mutants check in the release run caught 27 of 30 (19 of 20 in
