@@ -201,9 +201,13 @@ Not done or open
   new row-stage rule; a bench point added after the run catches one, and
   the other changed no cycle in any simulation (record The front's wait at
   code block boundaries). The release run's bench, gatesim and mutants
-  checks ran on the bench before that point; with it the front's bench,
-  mutants and coverage checks pass alone (``--only``), and the other
-  levels' bench, gatesim and mutants checks were not run again.
+  checks ran on the bench before that point. With it, on this run's
+  netlists, the sign-off command's lock, design, bench and gatesim checks
+  pass at all five configurations (``--only``, commit 7ff6300, 02:38 to
+  03:00), the front's mutants and coverage checks pass (28 of 30, 19 of
+  20), and so do the base levels' mutants and coverage checks in a
+  clean-clone CI run of commit c296ee9 (34 steps in 13 min 48 s); the ECO
+  levels' mutants were not run again.
 - Where Qm or E changes between code blocks, the front can take up to 9
   cycles more than ceil(E / 16) + 1 at the boundary (436 of 65,536 ordered
   pairs measured). No test covers it, and the RTL was not changed again.

@@ -107,8 +107,9 @@ run's front reads 2,926. A HARQ store that answers after
 The front's mutants check in the release run caught 27 of 30 (19 of 20 in
 control). Two of its four survivors lie in the new row-stage rule: a cost
 point added to `qm_sweep` after the run catches one (28 of 30 in a run of
-the front's bench, mutants and coverage checks on commit bbc2dab), and the
-other changed no cycle in any simulation
+the front's bench, mutants and coverage checks on commit bbc2dab; with it
+the bench and gatesim checks pass at all five configurations on the
+release run's netlists), and the other changed no cycle in any simulation
 (`runs/rtl-front-boundary-wait.rst`). Where Qm or E changes between code
 blocks, the front can still take up to 9 cycles more than ceil(E / 16) + 1
 at the boundary; no test covers that yet.
