@@ -234,7 +234,10 @@ module rdm_front
 
   // Assemble the rows
   logic [7:0][7:0]  slot_busy;
+  logic [7:0][7:0]  slot_grant;
+  logic [7:0]       flush_busy;
   logic [7:0]       slot_we;
+  logic             slot_flush;
   logic [7:0][2:0]  slot_bank;
   logic [7:0][7:0]  slot_addr;
   logic [7:0]       slot_buf;
@@ -259,7 +262,10 @@ module rdm_front
     .par_merge     (par_merge),
     .par_emit      (par_emit),
     .slot_busy     (slot_busy),
+    .flush_busy    (flush_busy),
+    .slot_grant    (slot_grant),
     .slot_we       (slot_we),
+    .slot_flush    (slot_flush),
     .slot_bank     (slot_bank),
     .slot_addr     (slot_addr),
     .slot_buf      (slot_buf),
@@ -275,20 +281,23 @@ module rdm_front
   logic [1:0][3:0]  written;
 
   rdm_front_slots u_slots (
-    .clk       (clk),
-    .rst_n     (rst_pin_q),
-    .scan_en   (scan_en),
-    .slot_we   (slot_we),
-    .slot_bank (slot_bank),
-    .slot_addr (slot_addr),
-    .slot_buf  (slot_buf),
-    .slot_data (slot_data),
-    .slot_busy (slot_busy),
-    .wr_valid  (wr_valid),
-    .wr_buf    (wr_buf),
-    .wr_addr   (wr_addr),
-    .wr_data   (wr_data),
-    .written   (written)
+    .clk        (clk),
+    .rst_n      (rst_pin_q),
+    .scan_en    (scan_en),
+    .slot_we    (slot_we),
+    .slot_flush (slot_flush),
+    .slot_bank  (slot_bank),
+    .slot_addr  (slot_addr),
+    .slot_buf   (slot_buf),
+    .slot_data  (slot_data),
+    .slot_grant (slot_grant),
+    .slot_busy  (slot_busy),
+    .flush_busy (flush_busy),
+    .wr_valid   (wr_valid),
+    .wr_buf     (wr_buf),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .written    (written)
   );
 
   // Track the buffer states

@@ -23,7 +23,10 @@ module rdm_front_rows
   input  logic [1:0][7:0]           par_emit,
 
   input  logic [7:0][7:0]           slot_busy,
+  input  logic [7:0]                flush_busy,
+  output logic [7:0][7:0]           slot_grant,
   output logic [7:0]                slot_we,
+  output logic                      slot_flush,
   output logic [7:0][2:0]           slot_bank,
   output logic [7:0][7:0]           slot_addr,
   output logic [7:0]                slot_buf,
@@ -60,6 +63,8 @@ module rdm_front_rows
   logic                   ready_q;
   logic                   in_block_q;
   logic [7:0][7:0]        pend_q;
+  logic [7:0]             fpend_q;
+  logic [7:0][7:0]        grant_q;
   logic [7:0][7:0]        taken;
 
   // Register the reset locally
@@ -118,20 +123,27 @@ module rdm_front_rows
     end
   end
 
-  // Mark the queue entries that can't take a word in this cycle. A word written now reaches its entry at the
-  // next edge but one, so the entry is free if at the next edge it holds no word, or holds the bank's lowest
-  // busy row, whose word the bank writes in the cycle after that edge.
+  // Choose each bank's write for the next cycle, and mark the queue entries that can't take a word in this
+  // cycle. A word written now reaches its entry at the next edge but one, so the entry is free if at the next
+  // edge it holds no word, or holds the word that the bank writes in the cycle after that edge. That is the
+  // lowest busy row whose row now points at the bank, or else the lowest busy row. Where one code block ends,
+  // a row can thus take back its entry in a bank that still holds other rows' last words.
   logic [7:0][7:0] held;
-  logic [7:0][7:0] below;
+  logic [7:0][7:0] wanted;
+  logic [7:0][7:0] next_grant;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      held[j]  = (slot_busy[j] & (slot_busy[j] - 8'd1)) | pend_q[j];
-      below[j] = '0;
-      for (int r = 1; r < 8; r++) begin
-        below[j][r] = below[j][r-1] | held[j][r-1];
+      held[j] = (slot_busy[j] & ~grant_q[j]) | pend_q[j];
+      for (int r = 0; r < 8; r++) begin
+        wanted[j][r] = held[j][r] && word_q[r][2:0] == 3'(j);
       end
-      taken[j] = held[j] & below[j];
+      if (wanted[j] != '0) begin
+        next_grant[j] = wanted[j] & (~wanted[j] + 8'd1);
+      end else begin
+        next_grant[j] = held[j] & (~held[j] + 8'd1);
+      end
+      taken[j] = held[j] & ~next_grant[j];
     end
   end
 
@@ -234,7 +246,8 @@ module rdm_front_rows
     assign bound_q[b] = shared_q;
   end
 
-  // Flush the boundary words. Rows shorter than a word share one, so their parts are merged first.
+  // Flush the boundary words into their own queue entries. Rows shorter than a word share one, so their
+  // parts are merged first.
   logic [7:0][WORD_W-1:0] flush_word;
   logic [7:0][POS_W-1:0]  flush_start;
   logic [7:0]             flush_emit;
@@ -248,7 +261,7 @@ module rdm_front_rows
       if (b > 0 && par_merge[flush_buf_q][b]) begin
         flush_word[b] = flush_word[b] | flush_word[b-1];
       end
-      flush_conflict[b] = flush_emit[b] && taken[flush_start[b][5:3]][b];
+      flush_conflict[b] = flush_emit[b] && (flush_busy[b] || fpend_q[b]);
     end
   end
 
@@ -303,17 +316,22 @@ module rdm_front_rows
     if (!rst_q) begin
       slot_we <= '0;
       pend_q  <= '0;
+      fpend_q <= '0;
+      grant_q <= '0;
     end else begin
       slot_we <= write_we;
+      grant_q <= next_grant;
+      fpend_q <= flush_q ? write_we : '0;
       for (int j = 0; j < 8; j++) begin
         for (int r = 0; r < 8; r++) begin
-          pend_q[j][r] <= write_we[r] && write_bank[r] == 3'(j);
+          pend_q[j][r] <= write_we[r] && !flush_q && write_bank[r] == 3'(j);
         end
       end
     end
-    slot_bank <= write_bank;
-    slot_addr <= write_addr;
-    slot_buf  <= write_buf;
+    slot_flush <= flush_q;
+    slot_bank  <= write_bank;
+    slot_addr  <= write_addr;
+    slot_buf   <= write_buf;
   end
 
   for (genvar r = 0; r < 8; r++) begin : g_write
@@ -333,6 +351,8 @@ module rdm_front_rows
 
     assign slot_data[r] = data_q;
   end
+
+  assign slot_grant = grant_q;
 
   assign busy = in_block_q || flush_q || slot_we != '0;
 

@@ -6,11 +6,14 @@ module rdm_front_slots (
   input  logic             scan_en,
 
   input  logic [7:0]       slot_we,
+  input  logic             slot_flush,
   input  logic [7:0][2:0]  slot_bank,
   input  logic [7:0][7:0]  slot_addr,
   input  logic [7:0]       slot_buf,
   input  logic [7:0][63:0] slot_data,
+  input  logic [7:0][7:0]  slot_grant,
   output logic [7:0][7:0]  slot_busy,
+  output logic [7:0]       flush_busy,
 
   output logic [7:0]       wr_valid,
   output logic [7:0]       wr_buf,
@@ -21,13 +24,17 @@ module rdm_front_slots (
 );
 
   // Each bank queue has one entry per row, because within a code block a row sends a bank at most one word in
-  // 4 Qm cycles. Where a code block ends, the row stage may write an entry again as its bank takes the old word.
+  // 4 Qm cycles. The boundary words that end a code block get eight entries of their own, one per boundary,
+  // shared by the banks. They can all fall in one bank, which the next code block's rows may need at once.
   localparam int ENTRY_W = 64 + 8 + 1;
 
   logic                       rst_q;
   logic [7:0][7:0]            busy_q;
   wire  [7:0][7:0][ENTRY_W-1:0] entry_q;
   logic [7:0][7:0]            grant;
+  logic [7:0][7:0]            fbusy_q;
+  wire  [7:0][ENTRY_W-1:0]    fentry_q;
+  logic [7:0][7:0]            fgrant;
   logic [1:0][3:0]            written_q;
   logic [7:0]                 wrote_q;
   logic [7:0]                 wrote_buf_q;
@@ -45,7 +52,7 @@ module rdm_front_slots (
 
       rdm_icg u_entry_icg (
         .clk     (clk),
-        .en      (slot_we[r] && slot_bank[r] == 3'(j)),
+        .en      (slot_we[r] && !slot_flush && slot_bank[r] == 3'(j)),
         .test_en (scan_en),
         .gclk    (entry_clk)
       );
@@ -58,24 +65,50 @@ module rdm_front_slots (
     end
   end
 
-  // Grant the lowest busy row
+  // Store boundary words
+  for (genvar b = 0; b < 8; b++) begin : g_bound
+    logic               bound_clk;
+    logic [ENTRY_W-1:0] data_q;
+
+    rdm_icg u_bound_icg (
+      .clk     (clk),
+      .en      (slot_we[b] && slot_flush),
+      .test_en (scan_en),
+      .gclk    (bound_clk)
+    );
+
+    always_ff @(posedge bound_clk) begin
+      data_q <= {slot_buf[b], slot_addr[b], slot_data[b]};
+    end
+
+    assign fentry_q[b] = data_q;
+  end
+
+  // Write the row that the row stage granted a cycle ahead, and a boundary word only where no row is busy
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      grant[j] = busy_q[j] & (~busy_q[j] + 8'd1);
+      grant[j]  = slot_grant[j];
+      fgrant[j] = busy_q[j] == '0 ? fbusy_q[j] & (~fbusy_q[j] + 8'd1) : '0;
     end
   end
 
   // Track occupancy
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      busy_q <= '0;
+      busy_q  <= '0;
+      fbusy_q <= '0;
     end else begin
       for (int j = 0; j < 8; j++) begin
         for (int r = 0; r < 8; r++) begin
-          if (slot_we[r] && slot_bank[r] == 3'(j)) begin
+          if (slot_we[r] && !slot_flush && slot_bank[r] == 3'(j)) begin
             busy_q[j][r] <= 1'b1;
           end else if (grant[j][r]) begin
             busy_q[j][r] <= 1'b0;
+          end
+          if (slot_we[r] && slot_flush && slot_bank[r] == 3'(j)) begin
+            fbusy_q[j][r] <= 1'b1;
+          end else if (fgrant[j][r]) begin
+            fbusy_q[j][r] <= 1'b0;
           end
         end
       end
@@ -83,6 +116,13 @@ module rdm_front_slots (
   end
 
   assign slot_busy = busy_q;
+
+  always_comb begin
+    flush_busy = '0;
+    for (int j = 0; j < 8; j++) begin
+      flush_busy = flush_busy | fbusy_q[j];
+    end
+  end
 
   // Select each bank's write
   always_comb begin
@@ -93,8 +133,11 @@ module rdm_front_slots (
         if (grant[j][r]) begin
           chosen = chosen | entry_q[j][r];
         end
+        if (fgrant[j][r]) begin
+          chosen = chosen | fentry_q[r];
+        end
       end
-      wr_valid[j] = busy_q[j] != '0;
+      wr_valid[j] = busy_q[j] != '0 || fbusy_q[j] != '0;
       {wr_buf[j], wr_addr[j], wr_data[j]} = chosen;
     end
   end
