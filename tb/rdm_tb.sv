@@ -923,6 +923,26 @@ module rdm_tb;
     cost_cycles.push_back(cycles);
     cost_limit.push_back(limit);
 
+    // Qm 8 and E 2,048 end all eight rows in bank 7 in one beat. E 2,112 then starts row 7 in bank 7, so the
+    // bank must write row 7's old word first, not in row order, to free the entry for the new one.
+    measure_front_cost(8, 2048, 8, 2112, cycles, limit);
+    cost_qm.push_back(8);
+    cost_e.push_back(2048);
+    cost_qm_odd.push_back(8);
+    cost_e_odd.push_back(2112);
+    cost_cycles.push_back(cycles);
+    cost_limit.push_back(limit);
+
+    // Qm 8 and E 2,056 leave seven boundary words, all in bank 0, for the flush. E 2,048 then starts every
+    // row in bank 0, where the boundary words must not hold the rows' own entries.
+    measure_front_cost(8, 2056, 8, 2048, cycles, limit);
+    cost_qm.push_back(8);
+    cost_e.push_back(2056);
+    cost_qm_odd.push_back(8);
+    cost_e_odd.push_back(2048);
+    cost_cycles.push_back(cycles);
+    cost_limit.push_back(limit);
+
     // Judge the rates and costs once all are printed
     foreach (sizes[part]) begin
       if (rates[part] < 15.84)
@@ -1931,6 +1951,56 @@ module rdm_tb;
     check_registers("after the requests that meet");
   endtask
 
+  // Every ordered pair of (Qm, E / Qm mod 64) back to back at full rate, in parts for the front's boundary
+  // sweep (tb/sweep). The sequence is the least de Bruijn sequence of order 2 over the 256 settings, with a
+  // code block of the first setting at the end of each part, so that the row stage's counts of the part's
+  // last code block are printed.
+  task automatic run_pair_sweep();
+    int bases[4] = '{1152, 576, 384, 256};
+    int symbols[$];
+    int first;
+    int count;
+    rdm_stimulus stimulus;
+    for (int a = 0; a < 256; a++) begin
+      symbols.push_back(a);
+      for (int b = a + 1; b < 256; b++) begin
+        symbols.push_back(a);
+        symbols.push_back(b);
+      end
+    end
+    symbols.push_back(0);
+    if (!$value$plusargs("first=%d", first))
+      first = 0;
+    if (!$value$plusargs("count=%d", count))
+      count = 64;
+    if (first < 0 || count < 1 || first + count >= symbols.size()) begin
+      fail($sformatf("sweep part from %0d of %0d code blocks lies outside the sequence", first, count));
+      return;
+    end
+    dec_latency_min = 0;
+    dec_latency_max = 0;
+    hld_latency_min = 0;
+    hld_latency_max = 0;
+    run_cycle_limit = 64'd1 << 40;
+    $display("SWEEP part first %0d count %0d", first, count);
+    stimulus = new();
+    for (int i = 0; i <= count + 1; i++) begin
+      int symbol;
+      int qm;
+      int e;
+      symbol = i <= count ? symbols[first + i] : symbols[0];
+      qm = 2 * (symbol / 64 + 1);
+      e = qm * (bases[symbol / 64] + symbol % 64);
+      if (i <= count)
+        $display("SWEEP block %0d qm %0d e %0d", i, qm, e);
+      stimulus.add(make_desc(e, qm, i % 4, 1, 64, 3200, 0, 1, 120 + i % 8, 0));
+    end
+    stimulus.close();
+    start_stimulus(stimulus);
+    wait_idle(64'd1 << 40);
+    check_registers("after the boundary sweep");
+  endtask
+
   // Random legal traffic with retransmissions and stalls
   task automatic run_random();
     rdm_stimulus stimulus;
@@ -2051,6 +2121,7 @@ module rdm_tb;
       "small_burst":   run_small_burst();
       "registers":     run_registers();
       "random":        run_random();
+      "pair_sweep":    run_pair_sweep();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
 
