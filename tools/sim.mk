@@ -82,3 +82,34 @@ bench-4state:
 bench-lint:
 	poppy verilate --lint-only --timing $(BENCH_WARNINGS) $(BENCH_DEFINES) --top-module $(BENCH_TOP) \
 	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+
+# Sweep of the front's code block boundaries: every ordered pair of (Qm, E / Qm mod 64) back to back at full
+# rate, in parts that run side by side, with a monitor bound into the row stage. Outside CI; about 2.5
+# minutes with 8 parts. FRONT_SWEEP_LIMIT is the number of boundaries at which the row stage may wait.
+FRONT_SWEEP_PARTS := 8
+FRONT_SWEEP_LIMIT ?= 1
+FRONT_SWEEP_DIR   := $(BUILD)/bench/sweep
+FRONT_SWEEP_BIN   := $(FRONT_SWEEP_DIR)/obj/$(BENCH_TOP)
+FRONT_SWEEP_FILES := $(sort $(wildcard tb/sweep/*.sv))
+
+.PHONY: front-sweep
+
+$(FRONT_SWEEP_BIN): $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(FRONT_SWEEP_FILES)
+	@mkdir -p $(FRONT_SWEEP_DIR)
+	rm -rf $(FRONT_SWEEP_DIR)/obj
+	poppy verilate --binary --timing $(BENCH_WARNINGS) -j $(BENCH_THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(FRONT_SWEEP_DIR)/obj -o $(BENCH_TOP) \
+	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(FRONT_SWEEP_FILES) > $(FRONT_SWEEP_DIR)/build.log 2>&1 \
+	  || (tail -40 $(FRONT_SWEEP_DIR)/build.log; exit 1)
+
+front-sweep: $(FRONT_SWEEP_BIN)
+	@echo "front-sweep: $(FRONT_SWEEP_PARTS) parts of 65,536 boundaries"
+	@rm -f $(FRONT_SWEEP_DIR)/part*.log
+	@size=$$((65536 / $(FRONT_SWEEP_PARTS))); \
+	for part in $$(seq 0 $$(($(FRONT_SWEEP_PARTS) - 1))); do \
+	  $(FRONT_SWEEP_BIN) +test=pair_sweep +first=$$((part * size)) +count=$$size +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(FRONT_SWEEP_DIR)/part$$part.log 2>&1 & \
+	done; \
+	wait
+	@python3 scripts/front_sweep.py $(FRONT_SWEEP_DIR)/part*.log --limit $(FRONT_SWEEP_LIMIT) \
+	  > $(FRONT_SWEEP_DIR)/summary.txt; status=$$?; cat $(FRONT_SWEEP_DIR)/summary.txt; exit $$status
