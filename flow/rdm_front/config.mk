@@ -49,10 +49,12 @@ export CTS_CLUSTER_SIZE       = 40
 export CTS_CLUSTER_DIAMETER   = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/repair_cts.tcl
-# Put the scan chains in clock-tree order tile by tile (32 um), since the
+# Put the scan chains in clock-tree order tile by tile (48 um), since the
 # front's gated groups interleave: walking each subtree whole lengthened the
 # chains from 41 to 65 mm, raised the first global route's overflow to 2,989
-# tracks and moved the port registers' clock by 46 ps (runs/scan-chain-order.rst)
-export SCAN_ORDER_TILE        = 32
+# tracks and moved the port registers' clock by 46 ps (runs/scan-chain-order.rst).
+# With the bank queues' boundary entries, tiles of 32 um left 1,607 hold cells
+# at SI pins against the limit of 1,381, and tiles of 48 um 835.
+export SCAN_ORDER_TILE        = 48
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
