@@ -165,14 +165,18 @@ and moves on to the next bank. Rows whose current words lie in the same
 bank complete them in about the same cycle. Within one code block a bank
 can therefore receive up to Qm words at once but never more than Qm words
 in 4 Qm cycles. Completed words wait in a queue of one entry per row and
-bank, which drains one word per cycle, lowest row first. Where one code
-block ends and the next begins, a row can send one bank two words within two
-cycles: its last word, or a boundary word that the flush writes, and the
-first word of the next code block. An entry therefore takes a new word
-whenever the bank writes the old one by the cycle in which the new one
-arrives, so the row stage does not wait between code blocks of the same Qm
-and E. Where Qm or E changes, a bank can still hold words of lower rows when
-a row's next word arrives, and the row stage then waits up to a few cycles.
+bank. Where one code block ends and the next begins, a row can send one
+bank two words within two cycles, its last word and the first word of the
+next code block, and where every row starts in one bank the flush writes
+all boundary words into that bank. The boundary words therefore have eight
+entries of their own, one per boundary, and a bank writes one only in a
+cycle without a row word. The row stage chooses each bank's write a cycle
+ahead: the lowest busy row whose row points at the bank, or else the lowest
+busy row. An entry takes a new word whenever the bank writes the old one by
+the cycle in which the new one arrives. Over the 65,536 ordered pairs of
+(Qm, E / Qm mod 64) that ``make front-sweep`` drives, the row stage then
+waits at one boundary, for one cycle, where three rows return at once to a
+bank that still holds their old words.
 A skew of the bank number by the row index would not serve here, because
 at Qm 6 and E 16,380 it needs 258 words in a 256-word bank.
 
@@ -1103,7 +1107,12 @@ slice's credit loop, so the front keeps pace when
     16 + (ceil(E / 32) - 16) (17 + 2s) / 16 + F <= E / 16.
 
 With F = 25 that holds from E = 850 for slice 0 and from E = 1,050 for
-slice 3. With a combine FIFO deeper than its credit loop the read would
+slice 3. Between code blocks of different sizes the read of code block k
+must fit the write of code block k + 1, so E on the right is E of code
+block k + 1. A small code block that follows a much larger one can
+therefore wait for its buffer: the boundary sweep (record The front's wait
+at code block boundaries) shows it at 53 of 65,536 boundaries, for up to 7
+cycles, where Qm 8 code blocks of E 2,048 to 2,096 follow larger ones. With a combine FIFO deeper than its credit loop the read would
 take ``ceil(E / 32)`` cycles and the limit would be E >= 32 F, about 800.
 
 The descriptor unit takes 11 cycles per descriptor, and the dispatcher
@@ -1127,13 +1136,14 @@ the demapper. The example of the review (BG2, Zc 15, Ncb 750, bound 400)
 lies below this limit.
 
 This estimate leaves out the front's own cost. The front takes at most
-ceil(E / 16) + 1 cycles for each code block that follows one of the same Qm
-and E, one cycle beyond E / 16 when E is a multiple of 16, and otherwise
-also the unused part of the last beat, since it realigns each code block to
-lane 0. 99% of the demapper's rate therefore needs E of about 1,600 when E
-is a multiple of 16, and up to about 3,000 otherwise. A code block whose Qm
-or E differs from the one before it can take up to 9 cycles more (record
-The front's wait at code block boundaries).
+ceil(E / 16) + 1 cycles for each code block, one cycle beyond E / 16 when E
+is a multiple of 16, and otherwise also the unused part of the last beat,
+since it realigns each code block to lane 0. 99% of the demapper's rate
+therefore needs E of about 1,600 when E is a multiple of 16, and up to about
+3,000 otherwise. Where Qm or E changes, one of the 65,536 ordered pairs of
+settings that ``make front-sweep`` drives costs one cycle more (record The
+front's wait at code block boundaries), and a code block that follows a
+much larger one can wait for its buffer (Front condition).
 
 Buffers with few non-filler positions and many repetitions are a separate
 case. There A grows with the number of passes, and a code block with
@@ -1230,7 +1240,7 @@ rdm_top    26,854 of its own   694.49 x 276.48 um
 The die outline that these sizes give, 696.654 x 278.64 um at 2.5:1, is
 derived under Floorplan.
 
-Two changes followed the freeze. First, the front's descriptor error outputs
+Three changes followed the freeze. First, the front's descriptor error outputs
 (``sts_desc_err`` and ``sts_desc_cause``) were removed, because the top
 left them unconnected, so their flops served no function and two of the
 front's mutants could never be caught. ``ERR.DESC``, ``ERR.CAUSE`` and
@@ -1250,10 +1260,20 @@ took 15.813 LLRs per cycle at E 2,704 and 15.690 at E 3,202 against the
 15.84 that the bench's ``qm_sweep`` run asks, and up to 2 cycles more than
 ceil(E / 16) + 1 for each code block. With the change the run reads 15.906
 and 15.845, and runs of code blocks of one Qm and E, at Qm 2, 4, 6 and 8,
-take ceil(E / 16) + 1 cycles each on average, the interface's bound. Where
-Qm or E changes between code blocks, 436 of 65,536 boundaries measured
-still cost 1 to 9 cycles more (record The front's wait at code block
-boundaries).
+take ceil(E / 16) + 1 cycles each on average, the interface's bound.
+
+Third, the boundary words that a flush writes take bank queue entries of
+their own, and the row stage chooses each bank's write a cycle ahead,
+preferring a row that points at the bank (``rdm_front_rows``,
+``rdm_front_slots``). Where Qm or E changed between code blocks, the row
+stage still waited at 363 of the 65,536 ordered pairs of settings that
+``make front-sweep`` drives, for up to 5 cycles: a flush could fill the
+entries of one bank that the next code block's rows needed at once, and
+where every row ended in one bank, the bank wrote the highest row's word
+last while that row's next word waited for it. One boundary still waits a
+cycle. The change adds 721 flops, and the front's scan chains are ordered
+in tiles of 48 um to keep its hold cells at SI pins within their limit
+(record The front's wait at code block boundaries).
 
 Late changes
 ------------

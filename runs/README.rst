@@ -70,6 +70,8 @@ Release 1.2 run                 rdm_front    final      +21.8      0         +8.
 Release 1.2 run                 rdm_top      final      +23.1      0         +12.2 FF  12        0           194,116; release-1.2.rst
 Release 1.2 run                 rdm_slice    eco        +21.0      0         +10.0 FF  as base   0           22,867; release-1.2.rst
 Release 1.2 run                 rdm_top      eco        +19.0      0         +12.2 FF  as base   0           194,116; release-1.2.rst
+Boundary entries, 32 um (tr.)   rdm_front    final      +10.1      0         +9.2 FF   3,564     not run     24,801; rtl-front-boundary-wait.rst
+Boundary entries, 48 um (tr.)   rdm_front    final      +14.3      0         +9.2 FF   5,976     not run     24,801; rtl-front-boundary-wait.rst
 ==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
@@ -97,6 +99,11 @@ b6b9c64, a trial of Release 1.2's flow that is not its release run;
 ``signoff.csv`` now holds that build's figures for the slice, front, top
 and ECO slice, and still Release 1.1's for the ECO top, which had no whole
 run (``scan-chain-order.rst``).
+
+The boundary-entry rows are trial layouts of the changed front (commit
+8488579) with the scan chains ordered over 32 um and 48 um tiles, read by
+the sign-off command's timing and electrical checks alone (``--only
+timing,electrical``).
 
 The Release 1.2 rows give whole sign-off runs: the two failed ``make
 signoff`` attempts of commits 55d8fff (the slice failed the design and bench

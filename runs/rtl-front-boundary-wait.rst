@@ -1,11 +1,18 @@
 The front's wait at code block boundaries
 =========================================
 
-An RTL change after freeze, in ``rtl/front/rdm_front_rows.sv`` (the rule)
-and a comment in ``rtl/front/rdm_front_slots.sv``.
+Two RTL changes after freeze mend the row stage's waits at code block
+boundaries. The first covers runs of code blocks of one Qm and E, the second
+code blocks whose Qm or E changes.
+
+First change: code blocks of one Qm and E
+-----------------------------------------
+
+In ``rtl/front/rdm_front_rows.sv`` (the rule) and a comment in
+``rtl/front/rdm_front_slots.sv`` (commit c2b77de).
 
 Symptom
--------
+~~~~~~~
 
 At Qm 2 and the full demapper rate the front took one or two cycles more
 than ceil(E / 16) + 1 for each code block. Sixteen back-to-back Qm 2 code
@@ -23,7 +30,7 @@ Both fall under 99% of 16 LLRs per cycle (15.84). Qm 4, 6 and 8 already met
 the bound at every size measured.
 
 Cause
------
+~~~~~
 
 Each bank queue holds one entry per row. The row stage waited while the
 entry of a word's row and bank was taken, from the cycle after the word was
@@ -38,7 +45,7 @@ word (E 2,690, 3,202), the flush writes both boundary words to one bank in
 the start cycle, and the first beat waits behind them as well.
 
 Fix
----
+~~~
 
 A word written to the queue in cycle c reaches its entry at the edge that
 ends cycle c + 1, and the bank reads a granted entry in the cycle of its
@@ -56,7 +63,7 @@ A first trial that freed an entry only in the cycle of its own grant
 removed the wait at E 2,704 but not behind the flushed boundary words.
 
 Test
-----
+~~~~
 
 The bench's ``qm_sweep`` run ends with the front's rate (task
 ``run_front_rate``, in that run because the sign-off command allows the
@@ -89,7 +96,7 @@ The existing runs ``back_to_back``, ``qm_sweep``, ``workload`` and
 ``backpressure`` pass on the changed RTL.
 
 Surviving mutants
------------------
+~~~~~~~~~~~~~~~~~
 
 The release run's mutants check on the front (27 of 30, 19 of 20 in
 control) left two survivors in the new rule, besides 11 and 107 of the
@@ -123,22 +130,158 @@ mutants caught (was 27) and 19 of 20 in control, with survivors 11, 21 and
 107. The release run's bench, gatesim and mutants checks ran on the bench
 before this point.
 
-Code blocks of mixed settings
------------------------------
-
-The same sweep of ordered pairs found the bound exceeded where Qm or E
-changes between code blocks: at 436 of the 65,536 boundaries a code block
-took 1 to 9 cycles more than ceil(E / 16) + 1 (Qm 2, E 2,306 then 2,304:
-one cycle, both boundary words in bank 0 and row 1's first word in the
-first beat; Qm 6, E 2,682 then Qm 8, E 2,056: five cycles in the row
-stage). The interface and the specification now give that figure. The
-bench has no case for it, and the rule was not changed again.
-
 Layout
-------
+~~~~~~
 
 The change went into the front's layout and the top's with the rest of the
 repair (the top reads the front's new views), together with the shift
 constraints that now time ``scan_en``. In the release run the front signs
 off with setup +21.8 ps at SS and hold +8.7 ps at FF, and 1,348 hold cells
 end at SI pins (limit 1,381); the record Release 1.2 run has the rest.
+
+Second change: code blocks of mixed settings
+--------------------------------------------
+
+A second RTL change after freeze, in ``rtl/front/rdm_front_rows.sv``,
+``rdm_front_slots.sv`` and ``rdm_front.sv`` (commit 8488579), with the flow
+setting that its layout needed (commit 58191c4).
+
+Symptom
+~~~~~~~
+
+The first change covers runs of code blocks of one Qm and E. Where Qm or E
+changed between code blocks, the row stage still waited. ``make
+front-sweep`` measures it: the bench's ``pair_sweep`` test drives the least
+de Bruijn sequence of order 2 over the 256 settings of (Qm, E / Qm modulo
+64), so that every ordered pair of settings meets once at a boundary, back to
+back at the full demapper rate (base graph 2, Zc 64, Ncb 3,200, new data,
+decoder and HARQ store never limiting; E = Qm (b + v) with b = 1,152, 576,
+384 and 256 for Qm 2, 4, 6 and 8, so E runs from 2,048 to 2,682). A monitor
+bound into the row stage sorts every cycle that neither takes a beat nor
+loads a code block's start points, and ``scripts/front_sweep.py`` charges
+the cycles to the boundary before the code block. On the RTL of Release 1.2
+the row stage waited on a taken queue entry at 363 of the 65,536
+boundaries, for up to 5 cycles.
+
+Cause
+~~~~~
+
+Two mechanisms, seen in the monitor's cycle traces:
+
+- Boundary words crowd one bank. Where E / Qm is just above a multiple of
+  64, every row starts in the same bank and lane, so the flush writes all
+  boundary words into one bank, each into the entry of its row. With Qm 8
+  and E 2,056 that is seven words in bank 0, which the bank writes one a
+  cycle. A following Qm 6 code block of E 2,682 starts rows 1 to 5 in
+  bank 0 four cycles later, where rows 3 to 5 found their entries still
+  holding boundary words, and waited 5 cycles.
+- All rows end in one bank together. Where E / Qm is a multiple of 64
+  (Qm 8, E 2,048), every row's last word goes to bank 7 in the same beat.
+  The bank wrote the lowest row first, so row 7's word waited 7 cycles. A
+  following E 2,112 starts row 7 in bank 7, and its first word waited
+  3 cycles for that entry.
+
+Fix
+~~~
+
+The flush now writes eight entries of its own in the bank queues, one for
+each boundary word, with its bank. A bank writes a boundary word in a cycle
+in which it has no row word. A flush waits while an entry that it needs
+still holds a word, which only code blocks of a few beats can meet.
+
+The row stage now chooses each bank's write for the next cycle and passes it
+to the queues as a register (``slot_grant``): the lowest busy row whose row
+points at that bank (its current word lies in the bank), or else the lowest
+busy row. A row that comes back to a bank where its old word still waits
+thus has that word written first. The entry rule of the first change is
+kept with this choice: an entry takes a new word when, after the next edge,
+it is empty or holds the word that the bank writes in the cycle after.
+
+Each half alone leaves about 31 boundaries that wait (``make front-sweep``
+on scratch copies with one half each): the boundary entries alone 31, up to
+3 cycles, all after code blocks whose rows end in one bank together; the
+write choice alone 32, up to 3 cycles, after flushes into one bank. Both
+together leave one:
+
+================================  ==========  ==========
+RTL                               Boundaries  Worst wait
+                                  that wait   (cycles)
+================================  ==========  ==========
+Release 1.2                       363         5
+Boundary entries alone            31          3
+Write choice alone                32          3
+Both (commit 8488579)             1           1
+================================  ==========  ==========
+
+The remaining boundary is Qm 6, E 2,304 then E 2,676: three rows point at
+bank 7 with old words in it at once, and the bank writes one a cycle, so one
+row waits a cycle. Choosing among them by which row completes its word
+first would need the next beat's counts a cycle early. ``make front-sweep``
+allows one boundary (``FRONT_SWEEP_LIMIT``) and fails above it; on Release
+1.2's RTL it fails with 363. It runs outside CI, in 2 min 40 s as eight
+parts side by side.
+
+The change adds 721 flops (boundary entries 584, their busy bits 64, the
+write choice 64, the rest 9) and 3,310 cells in synthesis (30,955 ->
+34,265), and synthesis estimated the clock met with 0 ps to spare (5 ps
+before).
+
+Test
+~~~~
+
+The bench's ``qm_sweep`` run costs two more pairs of code blocks in turn,
+both at Qm 8, eight code blocks each against their bounds (the limits are
+ceil(E / 16) + 1 for each, plus one edge):
+
+====================  ================  ================
+RTL                   E 2,048 / 2,112   E 2,056 / 2,048
+                      (limit 1,049)     (limit 1,037)
+====================  ================  ================
+Release 1.2           1,061             1,049
+Boundary entries      1,061             1,037
+Write choice          1,049             1,049
+Both                  1,049             1,037
+====================  ================  ================
+
+The first pair needs the write choice, the second the boundary entries; no
+single pair of the sweep fails both halves. Both points pass in the
+two-state and the four-state simulator and in the ECO revision, and sit on
+their limits, so one more cycle fails them. The monitor counted no cycle
+without a beat at either point, so the cost comes from the row stage alone.
+The twelve runs take about 38 s together. The remaining boundary has no
+test, since it would fail.
+
+Not charged to the row stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep also counts cycles in which the row stage had no beat (53
+boundaries, up to 7 cycles, the same before and after). They fall where a
+small code block (Qm 8, E 2,048 to 2,096) follows a large one: the read of
+the large code block had not ended when the small one was written, so the
+next code block found no free buffer. That is the specification's front
+condition, taken between two code blocks of different sizes.
+
+Layout
+~~~~~~
+
+The boundary entries and their clock gates raised the front's hold cells at
+SI pins over their limit. A trial layout of the changed front (4 threads,
+its own build folder) with the scan chains in clock-tree order over 32 um
+tiles ended with 1,607 (limit 1,381; Release 1.2 1,348), most of the rise on
+the bank queue entries (957 -> 1,099) and the new boundary entries (105).
+With tiles of 48 um, the trial of the same order that gave 678 before, the
+same netlist ended with 835:
+
+=============  ==========  =========  ==========  ===================  =========
+Tiles          Chains      First GR   Hold cells  Sign-off timing      Die
+               (mm)        (tracks)   at SI       (setup / hold, ps)   (um)
+=============  ==========  =========  ==========  ===================  =========
+32 um (trial)  61.1        3,564      1,607       +10.1 / +9.2         121.99 x 203.31
+48 um (trial)  68.0        5,976      835         +14.3 / +9.2         121.99 x 203.31
+=============  ==========  =========  ==========  ===================  =========
+
+The sign-off figures are the command's timing and electrical checks alone
+(``--only timing,electrical``), which both trials passed. The flow now uses
+48 um tiles for the front. The first global route's overflow grows, which
+the detailed router cleared; it is an open item already (tb/pending). The
+front's outline follows its netlist and grows from 117.02 x 202.23 um.

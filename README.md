@@ -139,6 +139,7 @@ decoder pool that each revision needs and the `scan_en` budget.
 | `make ci` | The checks of every landing (what `.ci/run` calls): the sign-off command's lock, design, bench, mutants and coverage checks at each level, the flow of every level through detailed routing to GDS, the floorplan check, `signoff run --early` on each placed level, equivalence of each routed netlist to its RTL, the flow's stop conditions, flat timing, and the own checks (scan shift, four-state reset, targets, hold cells on the shift paths) |
 | `make signoff` | Every level from a clean checkout to GDS and the ECO revision, the whole sign-off command at each level of both revisions one at a time (with `--record`, each passing only on SIGNOFF PASS), and the own checks on both revisions beside them (`scripts/release.sh`, log in `build/release/`); it runs outside CI |
 | `make bench` | Every testbench run in the simulator |
+| `make front-sweep` | Every ordered pair of code block settings back to back at full rate, in eight parts side by side, with a monitor in the front's row stage; fails when the row stage waits at more boundaries than `FRONT_SWEEP_LIMIT` (1); outside CI, about 3 minutes |
 | `make model` | The Murphi protocol models (needs the Debian package rumur; not part of CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `final-LEVEL`, `abstract-LEVEL` | One stage of one level, under `build/LEVEL/`; a stage runs again when its inputs' content changes |
 | `make flow-gate`, `make flat-timing` | The flow's stop conditions on each final database, and timing across the hierarchy |
@@ -166,12 +167,12 @@ count, so a figure repeats exactly only at that count.
 |---|---|
 | `doc/` | Specification, interface, partition signals, design review, protocol models, integration notes |
 | `rtl/` | SystemVerilog of the three levels, one module per file, with the shared package and the SRAM and clock-gate wrappers in `rtl/common/` |
-| `tb/` | Reference model, top-level testbench and the models of the SRAM and clock-gate cells, with `tb/pending`, the list of open items, which the sign-off lock holds |
+| `tb/` | Reference model, top-level testbench and the models of the SRAM and clock-gate cells, with `tb/pending`, the list of open items, which the sign-off lock holds, and in `tb/sweep/` the row-stage monitor of the boundary sweep |
 | `models/` | Murphi models of the message protocol and the slice's read-modify-write |
 | `constraints/` | SDC of each level by mode |
 | `flow/` | Floorplan, macro and pin placement, power grid, scan and repair scripts of each level |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, with the locked limits |
-| `scripts/` | The floorplan check, flow gate, flat timing, targets and the CI steps |
+| `scripts/` | The floorplan check, flow gate, flat timing, targets, the boundary sweep's summary and the CI steps |
 | `tests/cases/` | Inputs written for the project's own checks |
 | `runs/` | Run table, run records and layout pictures |
 | `tools/` | Everything that names the team's tools |
