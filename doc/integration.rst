@@ -93,7 +93,7 @@ south edge in the spine's bit order, west to east: ``llr_`` (demapper LLRs
 in), ``dec_`` (decoder out), ``hld_`` (HARQ load in) and ``hwb_`` (HARQ
 writeback out). Each interface has its control signals ahead of its data,
 and each bus is in ascending bit order. Their 957 pins are on M5, spread
-evenly under the partitions from 52.1 um to 665.7 um at a mean pitch of 0.64
+evenly under the partitions from 52.2 um to 670.9 um at a mean pitch of 0.65
 um. The descriptors, AXI4-Lite, clocks, resets and scan use the west edge,
 with 198 pins on M4. The top's pin order file gives the position of every
 pin, and the design specification (section Pin sides and the spine) gives

@@ -432,7 +432,11 @@ Room at the east edge          35.3 um
 
 The plan estimated 790 x 316 um. The slices came to 45% of their estimated
 cells, so the partitions are narrower and the die is smaller. The figures
-come from the floorplans of the RTL at freeze.
+come from the floorplans of the RTL at freeze. Since the third change after freeze (RTL
+freeze) the front is 122.58 x 202.23 um: its cells no longer fit the plan's
+width at the least height, and it widens rather than grows, so that the
+outline stays as fixed. The row is then 614.9 um and the room at the east
+edge 29.6 um.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
@@ -1271,9 +1275,10 @@ stage still waited at 363 of the 65,536 ordered pairs of settings that
 entries of one bank that the next code block's rows needed at once, and
 where every row ended in one bank, the bank wrote the highest row's word
 last while that row's next word waited for it. One boundary still waits a
-cycle. The change adds 721 flops, and the front's scan chains are ordered
-in tiles of 48 um to keep its hold cells at SI pins within their limit
-(record The front's wait at code block boundaries).
+cycle. The change adds 721 flops. The front's scan chains are ordered in
+tiles of 48 um to keep its hold cells at SI pins within their limit, and the
+front widens to 122.58 um at the least height (record The front's wait at
+code block boundaries).
 
 Late changes
 ------------

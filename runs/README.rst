@@ -72,6 +72,7 @@ Release 1.2 run                 rdm_slice    eco        +21.0      0         +10
 Release 1.2 run                 rdm_top      eco        +19.0      0         +12.2 FF  as base   0           194,116; release-1.2.rst
 Boundary entries, 32 um (tr.)   rdm_front    final      +10.1      0         +9.2 FF   3,564     not run     24,801; rtl-front-boundary-wait.rst
 Boundary entries, 48 um (tr.)   rdm_front    final      +14.3      0         +9.2 FF   5,976     not run     24,801; rtl-front-boundary-wait.rst
+Least height, 48 um (trial)     rdm_front    final      +15.4      0         +9.8 FF   6,467     not run     24,790; rtl-front-boundary-wait.rst
 ==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
@@ -101,7 +102,8 @@ and ECO slice, and still Release 1.1's for the ECO top, which had no whole
 run (``scan-chain-order.rst``).
 
 The boundary-entry rows are trial layouts of the changed front (commit
-8488579) with the scan chains ordered over 32 um and 48 um tiles, read by
+8488579) with the scan chains ordered over 32 um and 48 um tiles, and of
+the front that keeps the least height (commit 7b315e8), read by
 the sign-off command's timing and electrical checks alone (``--only
 timing,electrical``).
 

@@ -251,6 +251,26 @@ without a beat at either point, so the cost comes from the row stage alone.
 The twelve runs take about 38 s together. The remaining boundary has no
 test, since it would fail.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The front's mutants check in CI of commit 58191c4 caught 28 of 30 (19 of 20
+in control). Besides 11 and 105 of the descriptor unit, one survivor lies in
+the new write choice:
+
+- 19: in ``word_q[r][2:0] == 3'(j)`` bit 1 of the constant is inverted for
+  bank 6 and row 1, so bank 6 prefers row 1's word when row 1 points at bank
+  4 instead of 6. A sweep with the mutant applied by hand gave the same
+  result as the RTL at every boundary, and a monitor that computed the
+  mutant's choice for bank 6 beside the RTL's never saw them differ over the
+  sweep, 1,200 random code blocks of mixed sizes, 16,000 code blocks of E up
+  to 128, 127,488 code blocks chosen to point row 1 at bank 4 or 6 after
+  every setting, and eight ``random`` runs. Within a code block row 1's word
+  in bank 6 waits only behind row 0's and is written before row 1 can point
+  at bank 4 or 6; at a code block's end rows 0 and 1 finish a word in the
+  same last beat only where E / Qm is a multiple of 64, and then in bank 7.
+  That is simulation and reasoning, not a proof; no test catches it.
+
 Not charged to the row stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -272,16 +292,24 @@ the bank queue entries (957 -> 1,099) and the new boundary entries (105).
 With tiles of 48 um, the trial of the same order that gave 678 before, the
 same netlist ended with 835:
 
-=============  ==========  =========  ==========  ===================  =========
-Tiles          Chains      First GR   Hold cells  Sign-off timing      Die
-               (mm)        (tracks)   at SI       (setup / hold, ps)   (um)
-=============  ==========  =========  ==========  ===================  =========
-32 um (trial)  61.1        3,564      1,607       +10.1 / +9.2         121.99 x 203.31
-48 um (trial)  68.0        5,976      835         +14.3 / +9.2         121.99 x 203.31
-=============  ==========  =========  ==========  ===================  =========
+=====================  ==========  =========  ==========  ===================  ===============
+Trial                  Chains      First GR   Hold cells  Sign-off timing      Outline
+                       (mm)        (tracks)   at SI       (setup / hold, ps)   (um)
+=====================  ==========  =========  ==========  ===================  ===============
+32 um tiles            61.1        3,564      1,607       +10.1 / +9.2         121.99 x 203.31
+48 um tiles            68.0        5,976      835         +14.3 / +9.2         121.99 x 203.31
+48 um, least height    64.8        6,467      911         +15.4 / +9.8         122.58 x 202.23
+=====================  ==========  =========  ==========  ===================  ===============
 
 The sign-off figures are the command's timing and electrical checks alone
-(``--only timing,electrical``), which both trials passed. The flow now uses
+(``--only timing,electrical``), which every trial passed. The flow now uses
 48 um tiles for the front. The first global route's overflow grows, which
-the detailed router cleared; it is an open item already (tb/pending). The
-front's outline follows its netlist and grows from 117.02 x 202.23 um.
+the detailed router cleared; it is an open item already (tb/pending).
+
+The first two trials kept the plan's width of 122 um, so the larger netlist
+made the front taller, and the release run begun on commit 58191c4 took the
+top's outline to 699.354 x 279.72 um, against the 696.654 x 278.64 um fixed
+at RTL freeze. That run was stopped after its first whole sign-off run. The
+front now keeps the least height and widens past the plan's width (commit
+7b315e8): 122.58 x 202.23 um against Release 1.2's 117.02 x 202.23 um, and
+the top keeps its outline.
