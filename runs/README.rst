@@ -73,6 +73,11 @@ Release 1.2 run                 rdm_top      eco        +19.0      0         +12
 Boundary entries, 32 um (tr.)   rdm_front    final      +10.1      0         +9.2 FF   3,564     not run     24,801; rtl-front-boundary-wait.rst
 Boundary entries, 48 um (tr.)   rdm_front    final      +14.3      0         +9.2 FF   5,976     not run     24,801; rtl-front-boundary-wait.rst
 Least height, 48 um (trial)     rdm_front    final      +15.4      0         +9.8 FF   6,467     not run     24,790; rtl-front-boundary-wait.rst
+Release 1.3 run                 rdm_slice    final      +22.5      0         +10.0 FF  1,092     0           22,867; release-1.3.rst
+Release 1.3 run                 rdm_front    final      +15.4      0         +9.8 FF   6,467     0           24,789; release-1.3.rst
+Release 1.3 run                 rdm_top      final      +1.8       0         +12.0 FF  6         0           194,116; release-1.3.rst
+Release 1.3 run                 rdm_slice    eco        +21.0      0         +10.0 FF  as base   0           22,867; release-1.3.rst
+Release 1.3 run                 rdm_top      eco        +6.3       0         +12.0 FF  as base   0           194,116; release-1.3.rst
 ==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
@@ -85,7 +90,7 @@ in every run. The release run's TNS is the sign-off figure summed over the
 runs for the partitions and the last top, and ``--only slack,electrical``
 runs otherwise; the ECO rows give the ECO revision's whole runs, on the
 closure layouts. The layout picture ``rdm_top-routed.png`` comes from the
-Release 1.2 run.
+Release 1.3 run.
 The rows of the band in the flow and of the routed repair that reads the
 constraints give the whole sign-off run of the front for the band, the
 sign-off command's timing checks alone (``--only timing``) for the front
@@ -106,6 +111,11 @@ The boundary-entry rows are trial layouts of the changed front (commit
 the front that keeps the least height (commit 7b315e8), read by
 the sign-off command's timing and electrical checks alone (``--only
 timing,electrical``).
+
+The Release 1.3 rows of the top and the ECO top give their whole runs made
+again on the release build after the bump file was generated again (commit
+bd5a95c), since the release target's top runs failed the IR check on the
+old file (record Release 1.3 run).
 
 The Release 1.2 rows give whole sign-off runs: the two failed ``make
 signoff`` attempts of commits 55d8fff (the slice failed the design and bench
