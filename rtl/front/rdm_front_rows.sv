@@ -126,8 +126,10 @@ module rdm_front_rows
   // Choose each bank's write for the next cycle, and mark the queue entries that can't take a word in this
   // cycle. A word written now reaches its entry at the next edge but one, so the entry is free if at the next
   // edge it holds no word, or holds the word that the bank writes in the cycle after that edge. That is the
-  // lowest busy row whose row now points at the bank, or else the lowest busy row. Where one code block ends,
-  // a row can thus take back its entry in a bank that still holds other rows' last words.
+  // lowest busy row whose row now points at the bank past its head word, or else the lowest busy row. Where
+  // one code block ends, a row can thus take back its entry in a bank that still holds other rows' last
+  // words. A row in its head word is left out of the preference, since that word goes to a boundary word
+  // and not to the bank.
   logic [7:0][7:0] held;
   logic [7:0][7:0] wanted;
   logic [7:0][7:0] next_grant;
@@ -136,7 +138,7 @@ module rdm_front_rows
     for (int j = 0; j < 8; j++) begin
       held[j] = (slot_busy[j] & ~grant_q[j]) | pend_q[j];
       for (int r = 0; r < 8; r++) begin
-        wanted[j][r] = held[j][r] && word_q[r][2:0] == 3'(j);
+        wanted[j][r] = held[j][r] && !head_q[r] && word_q[r][2:0] == 3'(j);
       end
       if (wanted[j] != '0) begin
         next_grant[j] = wanted[j] & (~wanted[j] + 8'd1);
