@@ -87,7 +87,7 @@ bench-lint:
 # rate, in parts that run side by side, with a monitor bound into the row stage. Outside CI; about 2.5
 # minutes with 8 parts. FRONT_SWEEP_LIMIT is the number of boundaries at which the row stage may wait.
 FRONT_SWEEP_PARTS := 8
-FRONT_SWEEP_LIMIT ?= 1
+FRONT_SWEEP_LIMIT ?= 0
 FRONT_SWEEP_DIR   := $(BUILD)/bench/sweep
 FRONT_SWEEP_BIN   := $(FRONT_SWEEP_DIR)/obj/$(BENCH_TOP)
 FRONT_SWEEP_FILES := $(sort $(wildcard tb/sweep/*.sv))
