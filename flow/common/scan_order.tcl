@@ -115,6 +115,37 @@ proc so_pick { ends kind } {
   return [lmap end $ends { if { [lindex $end 0] ne $kind } continue; lindex $end 1 }]
 }
 
+# The element to move when the chain's last flop changes: the port itself where
+# it sits on the net, or else the first repeater on the way whose output reaches
+# the port alone. A buffer that also feeds other loads stays where it is; an
+# inverter there would change the port's polarity, so it stops the run.
+proc so_tail { net out } {
+  foreach port [$net getBTerms] {
+    if { [$port getName] eq $out } {
+      return [list bterm $port]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![so_is_repeater $inst] } {
+      continue
+    }
+    set output [[so_output $inst] getNet]
+    set ends [so_follow $output]
+    if { [lsearch -exact [lmap port [so_pick $ends port] { $port getName }] $out] < 0 } {
+      continue
+    }
+    if { [llength $ends] == 1 } {
+      return [list iterm $iterm]
+    }
+    if { [regexp {INV} [so_master $inst]] } {
+      error "scan order: the inverter [$inst getName] on the way to $out carries other loads"
+    }
+    return [so_tail $output $out]
+  }
+  return ""
+}
+
 # Trace the chain behind scan_in[bit]: its head net, its flops and the element
 # on the last flop's QN net that leads to scan_out[bit]. Returns nothing for a
 # chain that runs into a partition.
@@ -156,25 +187,8 @@ proc so_trace { bit } {
     }
     break
   }
-  # The element on the QN net that leads to the port, alone on its way there
-  set tail ""
-  foreach port [$qnet getBTerms] {
-    if { [$port getName] eq $out } {
-      set tail [list bterm $port]
-    }
-  }
-  foreach iterm [$qnet getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [so_is_repeater $inst] } {
-      set ends [so_follow [[so_output $inst] getNet]]
-      if { [lsearch -exact [lmap port [so_pick $ends port] { $port getName }] $out] >= 0 } {
-        if { [llength $ends] != 1 } {
-          error "scan order: the way from [$flop getName] to $out carries other loads"
-        }
-        set tail [list iterm $iterm]
-      }
-    }
-  }
+  # The element that leads to the port alone, on the QN net or behind repeaters that also feed function
+  set tail [so_tail $qnet $out]
   if { $tail eq "" } {
     error "scan order: no way found from [$flop getName] to $out"
   }
