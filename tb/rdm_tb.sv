@@ -943,6 +943,15 @@ module rdm_tb;
     cost_cycles.push_back(cycles);
     cost_limit.push_back(limit);
 
+    // Qm 6 and E 2,688 end all six rows in bank 7, and E 3,060 then starts rows 1 to 3 inside words of that bank
+    measure_front_cost(6, 2688, 6, 3060, cycles, limit);
+    cost_qm.push_back(6);
+    cost_e.push_back(2688);
+    cost_qm_odd.push_back(6);
+    cost_e_odd.push_back(3060);
+    cost_cycles.push_back(cycles);
+    cost_limit.push_back(limit);
+
     // Judge the rates and costs once all are printed
     foreach (sizes[part]) begin
       if (rates[part] < 15.84)
