@@ -455,12 +455,11 @@ E >= 13,056. The specification gives the per-code-block overhead. Smaller
 code blocks, and circular buffers with fewer than 32 non-filler positions
 that E visits many times, are accepted at a lower rate.
 
-The front takes at most ceil(E / 16) + 1 cycles for each code block, so
-99% of the demapper's rate needs E of about 1,600 when E is a multiple of
-16, and up to about 3,000 otherwise. Where Qm or E changes between code
-blocks, one pair of settings in 65,536 costs one cycle more, and a code
-block that follows a much larger one can wait for a free buffer (the
-specification gives the front condition).
+The front takes at most ceil(E / 16) + 1 cycles for each code block,
+whether or not Qm and E change between code blocks, so 99% of the
+demapper's rate needs E of about 1,600 when E is a multiple of 16, and up
+to about 3,000 otherwise. A code block that follows a much larger one can
+also wait for a free buffer (the specification gives the front condition).
 
 Registers
 ---------

@@ -171,12 +171,12 @@ next code block, and where every row starts in one bank the flush writes
 all boundary words into that bank. The boundary words therefore have eight
 entries of their own, one per boundary, and a bank writes one only in a
 cycle without a row word. The row stage chooses each bank's write a cycle
-ahead: the lowest busy row whose row points at the bank, or else the lowest
-busy row. An entry takes a new word whenever the bank writes the old one by
-the cycle in which the new one arrives. Over the 65,536 ordered pairs of
-(Qm, E / Qm mod 64) that ``make front-sweep`` drives, the row stage then
-waits at one boundary, for one cycle, where three rows return at once to a
-bank that still holds their old words.
+ahead: the lowest busy row whose row points at the bank and is past its
+head word, or else the lowest busy row. A row's head word goes to a
+boundary word, not to the bank it points at. An entry takes a new word
+whenever the bank writes the old one by the cycle in which the new one
+arrives. Over the 65,536 ordered pairs of (Qm, E / Qm mod 64) that ``make
+front-sweep`` drives, the row stage then never waits for an entry.
 A skew of the bank number by the row index would not serve here, because
 at Qm 6 and E 16,380 it needs 258 words in a 256-word bank.
 
@@ -432,11 +432,12 @@ Room at the east edge          35.3 um
 
 The plan estimated 790 x 316 um. The slices came to 45% of their estimated
 cells, so the partitions are narrower and the die is smaller. The figures
-come from the floorplans of the RTL at freeze. Since the third change after freeze (RTL
-freeze) the front is 122.58 x 202.23 um: its cells no longer fit the plan's
-width at the least height, and it widens rather than grows, so that the
-outline stays as fixed. The row is then 614.9 um and the room at the east
-edge 29.6 um.
+come from the floorplans of the RTL at freeze. Since the third and fourth
+changes after freeze (RTL freeze) the front is 122.688 x 202.23 um: its
+cells no longer fit the plan's width at the least height, and it widens
+rather than grows, so that the outline stays as fixed. The row is then
+615.0 um, the channel between the front and slice 0 10.37 um and the room
+at the east edge 29.5 um.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
@@ -1115,9 +1116,10 @@ slice 3. Between code blocks of different sizes the read of code block k
 must fit the write of code block k + 1, so E on the right is E of code
 block k + 1. A small code block that follows a much larger one can
 therefore wait for its buffer: the boundary sweep (record The front's wait
-at code block boundaries) shows it at 53 of 65,536 boundaries, for up to 7
-cycles, where Qm 8 code blocks of E 2,048 to 2,096 follow larger ones. With a combine FIFO deeper than its credit loop the read would
-take ``ceil(E / 32)`` cycles and the limit would be E >= 32 F, about 800.
+at code block boundaries) shows it at 80 of 65,536 boundaries, for up to 8
+cycles, where Qm 8 code blocks of E 2,048 to 2,160 follow larger ones.
+With a combine FIFO deeper than its credit loop the read would take
+``ceil(E / 32)`` cycles and the limit would be E >= 32 F, about 800.
 
 The descriptor unit takes 11 cycles per descriptor, and the dispatcher
 dispatches at most one code block per 9 cycles, so code blocks below
@@ -1144,10 +1146,9 @@ ceil(E / 16) + 1 cycles for each code block, one cycle beyond E / 16 when E
 is a multiple of 16, and otherwise also the unused part of the last beat,
 since it realigns each code block to lane 0. 99% of the demapper's rate
 therefore needs E of about 1,600 when E is a multiple of 16, and up to about
-3,000 otherwise. Where Qm or E changes, one of the 65,536 ordered pairs of
-settings that ``make front-sweep`` drives costs one cycle more (record The
-front's wait at code block boundaries), and a code block that follows a
-much larger one can wait for its buffer (Front condition).
+3,000 otherwise. The bound holds where Qm or E changes as well, and a code
+block that follows a much larger one can also wait for its buffer (Front
+condition).
 
 Buffers with few non-filler positions and many repetitions are a separate
 case. There A grows with the number of passes, and a code block with
@@ -1244,7 +1245,7 @@ rdm_top    26,854 of its own   694.49 x 276.48 um
 The die outline that these sizes give, 696.654 x 278.64 um at 2.5:1, is
 derived under Floorplan.
 
-Three changes followed the freeze. First, the front's descriptor error outputs
+Four changes followed the freeze. First, the front's descriptor error outputs
 (``sts_desc_err`` and ``sts_desc_cause``) were removed, because the top
 left them unconnected, so their flops served no function and two of the
 front's mutants could never be caught. ``ERR.DESC``, ``ERR.CAUSE`` and
@@ -1274,11 +1275,20 @@ stage still waited at 363 of the 65,536 ordered pairs of settings that
 ``make front-sweep`` drives, for up to 5 cycles: a flush could fill the
 entries of one bank that the next code block's rows needed at once, and
 where every row ended in one bank, the bank wrote the highest row's word
-last while that row's next word waited for it. One boundary still waits a
-cycle. The change adds 721 flops. The front's scan chains are ordered in
-tiles of 48 um to keep its hold cells at SI pins within their limit, and the
-front widens to 122.58 um at the least height (record The front's wait at
-code block boundaries).
+last while that row's next word waited for it. The change adds 721 flops.
+The front's scan chains are ordered in tiles of 48 um to keep its hold
+cells at SI pins within their limit, and the front widens at the least
+height (record The front's wait at code block boundaries).
+
+Fourth, the write choice no longer prefers a row that is in its head word
+(``rdm_front_rows``), because that word goes to a boundary word and never to
+the bank that the row points at. After a Qm 6 code block whose rows all end
+in bank 7, rows that start inside bank 7 words had their old words written
+first, and a row that completed its first whole word in bank 7 waited a
+cycle for its entry, one cycle beyond ceil(E / 16) + 1. That was the last
+of the 65,536 boundaries of ``make front-sweep`` at which the row stage
+waited. The change adds no flop, and its 157 cells widen the front by one
+site to 122.688 um.
 
 Late changes
 ------------

@@ -1,9 +1,10 @@
 The front's wait at code block boundaries
 =========================================
 
-Two RTL changes after freeze mend the row stage's waits at code block
+Three RTL changes after freeze mend the row stage's waits at code block
 boundaries. The first covers runs of code blocks of one Qm and E, the second
-code blocks whose Qm or E changes.
+code blocks whose Qm or E changes, and the third the last boundary that the
+second left.
 
 First change: code blocks of one Qm and E
 -----------------------------------------
@@ -313,3 +314,85 @@ at RTL freeze. That run was stopped after its first whole sign-off run. The
 front now keeps the least height and widens past the plan's width (commit
 7b315e8): 122.58 x 202.23 um against Release 1.2's 117.02 x 202.23 um, and
 the top keeps its outline.
+
+Third change: rows in their head word
+-------------------------------------
+
+A third RTL change after freeze, in ``rtl/front/rdm_front_rows.sv`` (commit
+15e1839), with a scan stitch mend that the top's new layout needed (commit
+589d2e1).
+
+Symptom
+~~~~~~~
+
+After the second change the sweep still showed one boundary at which the
+row stage waited a cycle, Qm 6 with E 2,304 then E 2,676. It comes at every
+change from a Qm 6 code block whose E / 6 is a multiple of 64 to one whose
+E / 6 is 62 modulo 64. Qm 6 code blocks of E 2,688 and 3,060 in turn took
+363 cycles a pair (15.835 LLRs per cycle) against 169 + 193 = 362.
+
+Cause
+~~~~~
+
+Where E / 6 is a multiple of 64 every row ends on a whole word in bank 7,
+so at the boundary bank 7 holds the last words of all six rows. In the next
+code block rows 1, 2 and 3 start inside words of bank 7. Their head parts go
+to the boundary words and never to bank 7, but while they are in their head
+word their pointers name bank 7, and the write choice preferred them, so
+bank 7 wrote their old words first. Row 4 starts on a whole word of bank 7
+and completed it in the third cycle of the code block, while its old word
+still waited behind row 3's, so the row stage waited a cycle.
+
+Fix
+~~~
+
+A row in its head word is left out of the write choice's preference. The
+bank then writes the old word of the lowest row that will write it next,
+and rows in their head word wait their turn with the rest. The change adds
+no flop (12,998 registers in synthesis, as before) and 157 cells (34,265 ->
+34,422).
+
+Sweep
+~~~~~
+
+``make front-sweep`` now allows no waiting boundary (``FRONT_SWEEP_LIMIT``
+0, commit e62f28f) and passes:
+
+=========================  ==========  ==========
+RTL                        Boundaries  Worst wait
+                           that wait   (cycles)
+=========================  ==========  ==========
+Second change (8488579)    1           1
+Third change (15e1839)     0           0
+=========================  ==========  ==========
+
+The sweep's other counts are unchanged: 53 boundaries in which the row
+stage had no beat (up to 7 cycles), and 80 in which the flush cycle passed
+without the next code block's first beat (one cycle each). A scratch
+monitor bound into the cutter, outside the repository, counted the cycles
+in which a legal descriptor waited for a free buffer. At every one of the
+80 boundaries the row stage's lost cycles (no beat plus that flush cycle)
+equal the cutter's buffer wait for the code block after it, 1 to 8 cycles,
+and no other boundary has a buffer wait. All 80 are Qm 8 code blocks of E
+2,048 to 2,160 after larger ones, the front condition of the specification
+taken between two sizes. The earlier section Not charged to the row stage
+counted only the 53.
+
+Test
+~~~~
+
+The bench's ``qm_sweep`` run costs Qm 6 code blocks of E 2,688 and 3,060 in
+turn (commit e292ef6), four pairs against 362 cycles each. The cycle bound
+implies 15.878 LLRs per cycle, so the run asks no separate rate for it.
+
+=========================  ==================
+RTL                        Cycles per pair
+                           (limit 362)
+=========================  ==================
+Second change (8488579)    363, the run fails
+Third change (15e1839)     362, the run passes
+=========================  ==================
+
+On the second change's RTL this point is the only failure of the run. The
+point passes in the two-state and the four-state simulator and in the ECO
+revision's patched copy, and adds about 0.3 s to the run.
