@@ -294,4 +294,6 @@ foreach port [all_inputs -no_clocks] {
   set_dont_touch $net
 }
 
+source [file join [file dirname [info script]] port_clock.tcl]
+
 source [file join [file dirname [info script]] .. common repair_cts.tcl]
