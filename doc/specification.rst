@@ -612,6 +612,14 @@ session, comes closest to the rest. The west column and the register file
 have no partition to wait for, so their taps take the longest trims, of the
 same cells.
 
+The builder balances a tap's free branch against its gated branches with
+chains of single buffers, and a chain that ends in a long wire to the
+southern band can leave port registers far behind the rest. The sign-off
+bounds each port register's clock arrival to 37 ps from the port registers'
+mean, so after the alignment the flow takes out the single buffer above
+each leaf whose port registers lag that mean by more than 25 ps at SS, up
+to four times, before the repair behind the tree and before routing.
+
 ``reg_clk`` follows the same path to the register file as ``clk`` does to
 the west column: a node, five delay stages, a tap with its trim and the
 builder's tree over the 60 registers. The register file and the ``clk``

@@ -396,3 +396,13 @@ Third change (15e1839)     362, the run passes
 On the second change's RTL this point is the only failure of the run. The
 point passes in the two-state and the four-state simulator and in the ECO
 revision's patched copy, and adds about 0.3 s to the run.
+
+Layout
+~~~~~~
+
+The front was laid out again with the change, once, in the Release 1.4 run.
+Its 157 more cells widen it by one site to 122.688 x 202.23 um at the least
+height, and it signs off with setup +10.7 ps at SS and hold +9.5 ps at FF;
+815 hold cells end at SI pins (limit 1,381). The top's new placement needed
+two flow mends, the scan stitch of commit 589d2e1 and the port clock step
+of commit e2ca351; the record Release 1.4 run has them and the rest.
