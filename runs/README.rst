@@ -78,6 +78,12 @@ Release 1.3 run                 rdm_front    final      +15.4      0         +9.
 Release 1.3 run                 rdm_top      final      +1.8       0         +12.0 FF  6         0           194,116; release-1.3.rst
 Release 1.3 run                 rdm_slice    eco        +21.0      0         +10.0 FF  as base   0           22,867; release-1.3.rst
 Release 1.3 run                 rdm_top      eco        +6.3       0         +12.0 FF  as base   0           194,116; release-1.3.rst
+Release 1.4 run                 rdm_slice    final      +22.5      0         +10.0 FF  1,092     0           22,867; release-1.4.rst
+Release 1.4 run                 rdm_front    final      +10.7      0         +9.5 FF   6,969     0           24,811; release-1.4.rst
+Release 1.4, first top run      rdm_top      final      +3.0       0         n.r.      2         0           194,116; release-1.4.rst
+Release 1.4 run                 rdm_top      final      +8.5       0         +8.5 FF   1         0           194,116; release-1.4.rst
+Release 1.4 run                 rdm_slice    eco        +21.0      0         +10.0 FF  as base   0           22,867; release-1.4.rst
+Release 1.4 run                 rdm_top      eco        +9.1       0         +8.7 FF   as base   0           194,116; release-1.4.rst
 ==============================  ===========  =========  =========  ========  ========  ========  ==========  =====================================
 
 The placement runs were made on commit 11f383d's RTL and scripts, before the
@@ -90,7 +96,7 @@ in every run. The release run's TNS is the sign-off figure summed over the
 runs for the partitions and the last top, and ``--only slack,electrical``
 runs otherwise; the ECO rows give the ECO revision's whole runs, on the
 closure layouts. The layout picture ``rdm_top-routed.png`` comes from the
-Release 1.3 run.
+Release 1.4 run.
 The rows of the band in the flow and of the routed repair that reads the
 constraints give the whole sign-off run of the front for the band, the
 sign-off command's timing checks alone (``--only timing``) for the front
@@ -116,6 +122,13 @@ The Release 1.3 rows of the top and the ECO top give their whole runs made
 again on the release build after the bump file was generated again (commit
 bd5a95c), since the release target's top runs failed the IR check on the
 old file (record Release 1.3 run).
+
+The Release 1.4 rows of the top and the ECO top give their whole runs on
+the release build after the top's flow was mended (commit e2ca351). The
+first top run of that release, on commit 9781389, failed port skew and was
+stopped; its setup is the sign-off command's timing checks alone on the
+same layout, and its hold was not read (n.r.). Its router DRC is the flow
+gate's (record Release 1.4 run).
 
 The Release 1.2 rows give whole sign-off runs: the two failed ``make
 signoff`` attempts of commits 55d8fff (the slice failed the design and bench

@@ -2,18 +2,18 @@ name,figure,value
 rdm_front,bench_front_rate_qm2_e2704,15.906
 rdm_front,bench_front_rate_qm2_e3202,15.845
 rdm_front,bench_llr_in_per_cycle,15.984
-rdm_front,cell_area_um2,8003.47
-rdm_front,core_area_um2,24092.4
-rdm_front,die_area_um2,24789.4
+rdm_front,cell_area_um2,8029.48
+rdm_front,core_area_um2,24114
+rdm_front,die_area_um2,24811.2
 rdm_front,excepted_endpoints,0
 rdm_front,exceptions,1
-rdm_front,hold_slack_ns,0.009824
+rdm_front,hold_slack_ns,0.009497
 rdm_front,period_ns,0.7407
-rdm_front,power_mw,128.684
-rdm_front,setup_slack_ns,0.015397
-rdm_front,synth_cells,34249
+rdm_front,power_mw,129.309
+rdm_front,setup_slack_ns,0.010707
+rdm_front,synth_cells,34406
 rdm_front,timed_endpoints,68531
-rdm_front,wire_length_um,649248
+rdm_front,wire_length_um,652753
 rdm_slice,bench_front_rate_qm2_e2704,15.906
 rdm_slice,bench_front_rate_qm2_e3202,15.845
 rdm_slice,bench_llr_in_per_cycle,15.984
@@ -48,33 +48,33 @@ rdm_slice.eco,wire_length_um,522106
 rdm_top,bench_front_rate_qm2_e2704,15.906
 rdm_top,bench_front_rate_qm2_e3202,15.845
 rdm_top,bench_llr_in_per_cycle,15.984
-rdm_top,cell_area_um2,6807.31
+rdm_top,cell_area_um2,6742.46
 rdm_top,core_area_um2,192014
 rdm_top,die_area_um2,194116
 rdm_top,excepted_endpoints,52
 rdm_top,exceptions,5
-rdm_top,hold_slack_ns,0.011971
+rdm_top,hold_slack_ns,0.008479
 rdm_top,multicycles,3
 rdm_top,period_ns,0.7407
-rdm_top,power_mw,641.213
-rdm_top,setup_slack_ns,0.001758
+rdm_top,power_mw,641.454
+rdm_top,setup_slack_ns,0.008474
 rdm_top,synth_cells,26848
 rdm_top,timed_endpoints,70043
-rdm_top,wire_length_um,812950
+rdm_top,wire_length_um,789720
 rdm_top.eco,bench_front_rate_qm2_e2704,15.906
 rdm_top.eco,bench_front_rate_qm2_e3202,15.845
 rdm_top.eco,bench_llr_in_per_cycle,15.984
-rdm_top.eco,cell_area_um2,6809.66
+rdm_top.eco,cell_area_um2,6744.88
 rdm_top.eco,core_area_um2,192014
 rdm_top.eco,die_area_um2,194116
-rdm_top.eco,eco_instances,29
+rdm_top.eco,eco_instances,34
 rdm_top.eco,excepted_endpoints,52
 rdm_top.eco,exceptions,5
-rdm_top.eco,hold_slack_ns,0.011971
+rdm_top.eco,hold_slack_ns,0.008735
 rdm_top.eco,multicycles,3
 rdm_top.eco,period_ns,0.7407
-rdm_top.eco,power_mw,641.288
-rdm_top.eco,setup_slack_ns,0.006342
+rdm_top.eco,power_mw,641.526
+rdm_top.eco,setup_slack_ns,0.009076
 rdm_top.eco,synth_cells,26906
 rdm_top.eco,timed_endpoints,70043
-rdm_top.eco,wire_length_um,814033
+rdm_top.eco,wire_length_um,790746
